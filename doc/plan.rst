@@ -1,0 +1,319 @@
+Design plan
+===========
+
+bochnia-rid is the bitmap-to-row-ID materializer of the query accelerator.
+It takes six 512-bit filter bitmap streams, turns every set bit into its
+32-bit row ID in ascending order and writes the IDs as 64-byte lines on four
+fabric write ports. Each slice also keeps a rank directory of its last
+directory job and answers rank and select queries. The block is built on
+ASAP7 at 1.4 GHz as six copies of one hardened slice (``rid_slice``,
+instances ``u_slice0`` to ``u_slice5``) under a top (``bochnia_rid``).
+
+What is seen at the ports is specified in the interface document. This
+document gives the structure behind it, the clocking, the floorplan and the
+budgets.
+
+Levels
+------
+
+.. table:: Levels
+
+   ======= ============== ============== ============================= ==========================
+   level   module         instances      sign-off configuration        cell limit (specification)
+   ======= ============== ============== ============================= ==========================
+   top     ``bochnia_rid`` 1             ``signoff/bochnia_rid.toml``  120,000 own cells
+   slice   ``rid_slice``  6, all R0      ``signoff/rid_slice.toml``    80,000
+   ======= ============== ============== ============================= ==========================
+
+The sizing parameter ``LANES`` (``L``) is the number of row IDs a slice
+emits a cycle. It may be any even value from 6 to 14, and a slice has
+``L/2`` banks. It is set from the first synthesis, so that six slices and
+the top come nearest 300,000 cells (see Sizes). At ``L`` = 12 the block has
+6 x (6 + 2) = 48 SRAMs.
+
+Slice
+-----
+
+The slice is a pipeline from the stream port to the drain port, with the
+rank directory beside it.
+
+.. table:: Slice units
+
+   =============== =================== ===================================================
+   instance        module              job
+   =============== =================== ===================================================
+   ``u_pkt_dec``   ``rid_pkt_dec``     splits configuration words from data words, tags
+                                       each data word with its job, drops bad jobs
+   ``u_popc``      ``rid_popc``        eight 64-bit popcount trees, prefix adder, running
+                                       base of the job's output index
+   ``u_sel``       ``rid_sel``         select network: picks up to ``L`` set bits a cycle
+                                       and turns them into row IDs
+   ``u_wr``        ``rid_wr``          writes IDs into the banks, keeps the row pointer,
+                                       carry register and job queue
+   ``u_rowrd``     ``rid_rowrd``       reads one bank row a cycle and sends it as a chunk
+   ``u_rdir``      ``rid_rdir``        rank directory, two buffers, rank and select
+   =============== =================== ===================================================
+
+Packet decoder and popcount
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder counts the data words of each job from the configuration word's
+``count``. A job with an unknown opcode, or a directory job of more than
+2,048 words, is dropped: its words are consumed and never reach the popcount
+stage, and the matching sticky error bit is set.
+
+The popcount stage gives each 64-bit subword its count and its offset within
+the word, and each word its total. The running base, the job's output index
+of the word's first ID, is a 32-bit accumulate of the word totals. It is
+closed in one cycle with nothing else in its loop, because it is the only
+recurrence that sees every word.
+
+Select network
+~~~~~~~~~~~~~~
+
+The select network sees a window of two words of one job. Each cycle it
+emits the next ``L`` set bits of the window, or fewer at the end of a job.
+A word whose remaining set bits fit the free lanes is consumed whole, and the
+leftover lanes take the first set bits of the next word. A dense job
+therefore fills every lane every cycle and a sparse job takes one word a
+cycle. The one-cycle recurrence holds only the consumed count within the
+head word and the straddle decision. Behind it, pipelined, each lane finds
+the position of its set bit (subword by the prefix offsets, then byte, then
+bit) and adds it to ``base_row + 512*w`` for its row ID.
+
+A job's last word never shares a cycle with the next job's bits, and the
+cycle after a job's last emission carries no IDs. That empty cycle is kept
+for the writer's carry flush (see Writer). On a sparse stream it costs
+nothing, because the next job's configuration word takes a stream cycle
+anyway.
+
+Writer and banks
+~~~~~~~~~~~~~~~~
+
+The banks are ``L/2`` ``fakeregfile_128x64`` macros (1R1W) behind the
+``rid_bank`` wrapper. A bank row holds two IDs in each bank, so one row of
+all banks holds ``L`` IDs. ID ``n`` of a job goes to lane ``n mod L`` of the
+job's row ``n/L``, that is bank ``(n mod L)/2``, half ``n mod 2``. Each job
+starts at lane 0 of the next free row of a slice-wide row pointer, so jobs
+never share a row.
+
+Because up to ``L`` consecutive IDs arrive a cycle at any lane offset, a
+bank can receive the upper half of one row and the lower half of the next in
+one cycle. The writer keeps such a lower half in a carry register and writes
+it with its upper half a cycle later, so each bank takes at most one write a
+cycle. At the end of a job the carry register is flushed in the empty cycle
+that the select network leaves. A job queue holds each job's output address,
+first row and ID count for the drain side.
+
+The drain side reads one row of all banks a cycle and sends it as a chunk
+with its mask, address and ``dr_last``. The select network stops, and
+``str_ready`` falls, when the free rows fall to the depth of the pipeline
+behind the recurrence plus one, so no row is overwritten before it is
+drained (design review, DR-6).
+
+Rank directory
+~~~~~~~~~~~~~~
+
+Two ``fakeram_256x128`` macros (1RW) behind the ``rid_dir_ram`` wrapper hold
+the directory. One is written by the running directory job while the other
+answers queries for the last finished one. A directory word covers a
+superblock of eight pages (4,096 rows) with a 21-bit absolute count and
+eight 13-bit cumulative page counts, so 256 words cover 1M rows. Each buffer
+keeps its job's page count and total in registers, and a query beyond them
+answers an error.
+
+A rank query reads one word and adds the superblock count to the page count,
+so it returns within five cycles of the slice port. A select query searches
+the superblocks by halving, then the eight page counts of the found word, and
+has no fixed latency. The buffers swap only when no query is in flight, and
+the builder's first write to the released buffer waits, with the stream
+held, until then (DR-2).
+
+Top
+---
+
+.. table:: Top units
+
+   ====================== ================ =================================================
+   instance               module           job
+   ====================== ================ =================================================
+   ``u_inpipe0`` to ``5`` ``rid_inpipe``   skid stage at the pins and full-rate stages to
+                                           each slice
+   ``u_drain``            ``rid_drain``    line assembler for each slice, round-robin switch
+                                           onto four write ports, done count per slice
+   ``u_qrt``              ``rid_qrt``      query router, response buffer, credit counter,
+                                           ``DONE`` answers
+   ``u_stagger``          ``rid_stagger``  shift pulse generator on the raw ``clk``
+   ``u_gmux0`` to ``2``   ``rid_clk_mux``  group clock muxes from kit cells
+   ====================== ================ =================================================
+
+Each line assembler packs a slice's chunks into 64-byte lines of 16 IDs with
+a strobe for each. A line leaves when it is full, when the next ID lies in
+another line, or on ``dr_last``. The switch puts lines from any slice on any
+free write port, round-robin among the slices. The four ports carry 64 IDs a
+cycle and six slices can make up to ``6L`` = 72, so the ports are the limit
+of a dense workload, and the slices' banks absorb the difference.
+
+The query router steers each request by its slice number and merges the
+responses into one port through a response buffer. A credit counter drops
+``q_req_ready`` while the responses owed could overflow that buffer (DR-3).
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ============== ========== ============================================================
+   clock          period     use
+   ============== ========== ============================================================
+   ``clk``        714 ps     core clock, half the DRAM clock of DDR5-5600
+   ``scan_clk``   10 ns      capture clock and timing of the scan ports, asynchronous
+   ``shift_g0``   9,996 ps   shift pulses of group 0, generated from ``clk``
+   ``shift_g1``   9,996 ps   shift pulses of group 1, inverted ``clk``, 3.5 cycles later
+   ``shift_g2``   9,996 ps   shift pulses of group 2, 7 cycles later
+   ============== ========== ============================================================
+
+The flops fall into three groups, one for each column of the floorplan:
+group 0 holds the top's flops and slices 0 and 1, group 1 slices 2 and 3,
+and group 2 slices 4 and 5. Each group root has a clock mux built from kit
+cells that passes ``clk`` in func mode, ``scan_clk`` in capture mode and the
+group's shift pulses in shift mode. Modes change only while the clocks are
+stopped.
+
+The shift offsets are made from ``clk`` rather than from a delay line,
+because no delay line in this library holds 2.5 ns within 10% at both SS and
+FF. The stagger generator sees each rising edge of ``scan_clk`` through a
+two-flop synchronizer and then lets one pulse through each of its three
+clock gates: ``clk`` for group 0, inverted ``clk`` 3.5 cycles later for group
+1 and ``clk`` 7 cycles later for group 2. The SDC declares the pulses as
+generated clocks of ``clk`` with their edges over 14 cycles (9,996 ps), so
+hold between groups is timed against the real edges. The generator uses
+non-scan flops on the raw ``clk``, outside every group mux and chain, with
+its own reset synchronizer, and its gates' test enables are tied low (DR-4).
+
+The scan ports are registered on ``scan_clk`` at the west edge and timed
+against ``scan_clk``. The group pulses fall 1.4 to 7.6 ns after each
+``scan_clk`` edge, inside the 10 ns window of those registers, so the tester
+sees fixed timing although the pulses move by one ``clk`` cycle with the
+synchronizer (DR-9).
+
+Scan
+----
+
+Every functional flop becomes an ``SDFHx1``, which has only a ``QN``
+output, so the chains invert. Each level has six chains ordered by
+placement, equal in length within 2%, and each chain lies in one group.
+Chains 0 to 5 belong to the top and chains ``6+6s`` to ``11+6s`` to slice
+``s``. A lockup latch (``DLLx1``) is placed wherever a chain passes from one
+clock branch to another, a branch being the subtree under one clock gate or
+one group mux. Functional clock gates are ``ICGx1`` with the test enable on
+``scan_en``. The SRAM enables are held off while ``test_mode`` and
+``scan_en`` are high, so the SRAMs stay idle in shift.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the top. It is synchronized to ``clk`` and
+pipelined as a synchronous reset to each slice, one stage for the front row
+and two for the back row. The top logic in front of slice ``N`` leaves reset
+with the last stage of slice ``N``'s reset pipeline, and ``q_req_ready``
+stays low until every slice is out of reset, so no port takes a transfer
+while the logic behind it is in reset (DR-5). The minimum reset length of 12
+cycles is the synchronizer's two cycles, the deepest pipeline of two and the
+slice's own four, with margin.
+
+Timing budgets
+--------------
+
+Setup and hold are timed at SS (0.63 V, 100 C) and hold also at FF, with 5%
+derates early and late on cells and nets, 10% on the SRAMs, which have only a
+typical view, and 20 ps setup and 8 ps hold uncertainty.
+
+.. table:: One stage at SS
+
+   ========================================== =========
+   item                                       ps
+   ========================================== =========
+   period                                     714
+   clock to output of the launching flop      -79
+   setup of the capturing flop                -36
+   uncertainty                                -20
+   derates on the path and the clock          about -40
+   left for logic and wire                    about 540
+   ========================================== =========
+
+That is about 13 RVT gate levels a stage (DR-7). Every port and every SRAM
+input and output is registered. SLVT cells are kept for the one-cycle loops
+and the worst paths, and at most 28% of a level's cells are SLVT.
+
+An SRAM input needs 50 ps of hold. The macros are clocked slightly early
+rather than given hold buffers on about 1,500 pins a slice, and hold buffers
+stay under 7% of each level's cell area.
+
+The slice's port budgets come from the top floorplan. Each slice port faces
+a top register in the south strip or a channel stage. The top's own share of
+a stage is the wire from that register to the slice's edge, up to about
+250 um with a repeater every 60 um or so, which takes about 40% of the
+period at SS. The slice therefore gets 60% of the period on its side of each
+port, from the pin to its port register. The slice's timing views are
+written one corner a session from an SDC without a driving cell, and the
+top's tree allows for the slices' insertion delay. Flat timing across the
+hierarchy is run by the project's own script.
+
+Floorplan
+---------
+
+The outline is about 2:1. The die width is set by the south pin field, and
+the height by two rows of slices over the south strip.
+
+.. table:: Pin field
+
+   ============================================= ===========
+   item                                          value
+   ============================================= ===========
+   south-edge signals                            5,454
+   M5 places, every third track (0.144 um)       6.94 per um
+   M7 places, every third track (0.192 um)       5.21 per um
+   places on 508 um                              about 6,170
+   ============================================= ===========
+
+The south edge carries, from west to east, streams 0 to 2, write ports 0 to
+3, streams 3 to 5 and the query port, with bit 0 of each bus to the west
+(DR-8). Clock, reset and test pins are on the west edge. The pin-order file
+is generated from that list.
+
+The slices stand in two rows of three. Slice ``2c`` is in the south (front)
+row and slice ``2c+1`` in the north (back) row of column ``c``, so each
+shift group is one column. A south strip about 28 um tall holds the input
+registers, the drain, the write-port registers and the query router.
+Channels 10 um wide between the columns and between the rows hold repeaters
+and pipeline flops, and no channel is wider than 12 um. A back-row slice's
+signals, about 950, cross the front row on M6 and M7 or run in the channels.
+
+A slice is about 160 x 108 um at 63% starting utilization, with all its
+ports on its south edge. Its banks stand in a row near the writer and the
+drain ports, with their pins toward the logic, and the directory pair is
+placed on the far side. Slices route on M1 to M5 and keep their power grid
+at or below M5, with pins on M5 straps, so M6 and M7 above them are free for
+the top's signals. The top routes on M1 to M7.
+
+Power
+-----
+
+M8 and M9 carry power from a checkerboard of VDD and VSS bumps at a 50 um
+pitch, so each rail's bumps are 70.7 um apart (DR-11). Via stacks join the
+mesh to the slices' M5 straps.
+
+The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
+0.7 V) at the workload's own power. The drops of the two levels add, so the
+limit is shared out: the top may drop 1.6% (11.2 mV) at any node, slice pins
+included, and a slice 0.8% (5.6 mV) below its pins (DR-10). Both hold for the
+dense workload and for random-fill shift. SRAM power for IR is 2.0 mW for an
+active 128x64, 2.8 mW for an active 256x128 and 0.02 mW for an idle one.
+
+Sizes
+-----
+
+The estimates are 40,000 cells a slice at ``L`` = 12 and 60,000 for the
+top's own logic, 300,000 in all. The measured counts and the choice of
+``L`` are recorded in the README and the run records.
