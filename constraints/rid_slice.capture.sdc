@@ -1,0 +1,2 @@
+set slice_mode capture
+source constraints/rid_slice.sdc

@@ -1,0 +1,2 @@
+set slice_mode flow
+source constraints/rid_slice.sdc
