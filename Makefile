@@ -38,7 +38,7 @@ endef
 SLICE := rid_slice
 SLICE_DIR := build/$(SLICE)
 SLICE_LANES ?= 12
-SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv rtl/mem/*.sv rtl/cells/*.sv))
+SLICE_RTL ?= $(sort $(wildcard rtl/slice/*.sv rtl/mem/*.sv))
 SLICE_SDC := constraints/$(SLICE).sdc
 SLICE_MODES := func capture shift
 SLICE_FLOW_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl

@@ -51,7 +51,7 @@ module rid_sel_lane (
   logic [2:0]  byte_index_4;
   logic [3:0]  subword_4;
   logic [7:0]  byte_pick;
-  logic [5:0]  before_pick;
+  logic [2:0]  left_pick;
   logic [2:0]  index_pick;
 
   always_comb begin
@@ -65,26 +65,35 @@ module rid_sel_lane (
     bits_before[7] = quad_3 + 6'(pair_3[2]) + 6'(count_3[6]);
   end
 
+  // each byte's rank difference is formed in parallel, so the pick needs no subtract behind it
+  logic [6:0] rank_left [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      rank_left[b] = {1'b0, rank_3} - {1'b0, bits_before[b]};
+    end
+  end
+
   always_comb begin
     logic [7:0] passed;
     for (int b = 0; b < 8; b++) begin
-      passed[b] = bits_before[b] <= rank_3;
+      passed[b] = ~rank_left[b][6];
     end
     byte_pick = '0;
-    before_pick = '0;
+    left_pick = '0;
     index_pick = '0;
     for (int b = 0; b < 8; b++) begin
       logic hit;
       hit = (b == 7) ? passed[b] : (passed[b] & ~passed[b+1]);
       byte_pick = byte_pick | ({8{hit}} & word_3[8*b +: 8]);
-      before_pick = before_pick | ({6{hit}} & bits_before[b]);
+      left_pick = left_pick | ({3{hit}} & rank_left[b][2:0]);
       index_pick = index_pick | ({3{hit}} & 3'(b));
     end
   end
 
   always_ff @(posedge clk) begin
     byte_4 <= byte_pick;
-    rank_4 <= 3'(rank_3 - before_pick);
+    rank_4 <= left_pick;
     byte_index_4 <= index_pick;
     subword_4 <= subword_3;
   end
