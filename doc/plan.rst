@@ -314,6 +314,25 @@ active 128x64, 2.8 mW for an active 256x128 and 0.02 mW for an idle one.
 Sizes
 -----
 
-The estimates are 40,000 cells a slice at ``L`` = 12 and 60,000 for the
-top's own logic, 300,000 in all. The measured counts and the choice of
-``L`` are recorded in the README and the run records.
+The estimates were 40,000 cells a slice at ``L`` = 12 and 60,000 for the
+top's own logic, 300,000 in all. The first synthesis of the full RTL gave
+these counts at SS:
+
+.. table:: First synthesis (project synthesis script, RVT and LVT, SS)
+
+   ============================= ========== ==========
+   netlist                       ``L``      cells
+   ============================= ========== ==========
+   slice                         6          44,386
+   slice                         10         53,730
+   slice                         12         58,084
+   top's own logic               12         115,861
+   ============================= ========== ==========
+
+About a quarter of each count is the inverter that follows each register,
+because every kit flop with a scan twin has only an inverted output and the
+registers keep the RTL's polarity. ``L`` = 12 gives about 460,000 cells for
+the block. No value of ``L`` reaches 300,000: ``L`` = 6 would still give
+about 370,000, with 30 SRAMs instead of the 48 that the requirements place.
+``L`` is therefore kept at 12, which keeps the 48 macros and the 64 IDs a
+cycle that the write ports carry (six slices make 72).
