@@ -1,0 +1,62 @@
+.PHONY: synth-top floorplan-top place-top report-top-place
+
+# top
+TOP := bochnia_rid
+TOP_DIR := build/$(TOP)
+TOP_MODES := func capture shift
+TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/cells/*.sv)) rtl/slice/rid_slice.sv
+TOP_SDC := constraints/$(TOP).sdc $(foreach mode,$(TOP_MODES),constraints/$(TOP).$(mode).sdc)
+TOP_FLOW_SDC := constraints/$(TOP).func.sdc
+
+# slice views
+TOP_SLICE_LEF ?= build/rid_slice/abstract/rid_slice.lef
+TOP_SLICE_LIB ?= build/rid_slice/abstract/rid_slice_SS.lib
+
+TOP_SYNTH_LIBS = $(call ss_libs,$(SYNTH_VTS)) $(TOP_SLICE_LIB)
+TOP_LAYOUT_LIBS = $(call ss_libs,$(LAYOUT_VTS)) $(TOP_SLICE_LIB)
+TOP_LAYOUT_SETTINGS = $(PLATFORM_DIR) $(TECH_LEF) $(SC_LEFS) $(TOP_LAYOUT_LIBS) density=$(TOP_PLACE_DENSITY) utilization=$(TOP_ROW_UTILIZATION)
+TOP_FLOW_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl
+TOP_PLACE_DENSITY ?= 0.72
+TOP_ROW_UTILIZATION ?= 0.65
+TOP_LAYOUT_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
+	MACRO_LEFS="$(TOP_SLICE_LEF)" LIB_FILES="$(TOP_LAYOUT_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
+	PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROW_UTILIZATION=$(TOP_ROW_UTILIZATION)
+
+synth-top: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_LIBS))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/synth.files
+	$(call synthesize,$(TOP),$(TOP_DIR)/synth.files,$(TOP_FLOW_SDC),$(TOP_SYNTH_LIBS),rid_slice,,$@,$(TOP_DIR)/synth.rpt)
+
+floorplan-top: $(TOP_DIR)/floorplan.odb
+
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
+	$(call stamp,$< $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_FLOW_SCRIPTS) $(addprefix flow/top/,floorplan.tcl pin_order.tcl pdn.tcl) tools/tools.mk,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(TOP_LAYOUT_ENV) NETLIST=$(TOP_DIR)/synth.v OUT_DB=$@ OUT_DEF=$(TOP_DIR)/floorplan.def \
+		PIN_ORDER=$(TOP_DIR)/$(TOP).pins BUMPS=$(TOP_DIR)/$(TOP).bumps \
+		$(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+
+place-top: $(TOP_DIR)/place.odb report-top-place
+
+$(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
+	$(call stamp,$< $(TOP_FLOW_SCRIPTS) flow/top/place.tcl flow/top/scan.tcl tools/tools.mk,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
+	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/place.def \
+		OUT_NETLIST=$(TOP_DIR)/place.v SCAN_REPORT=$(TOP_DIR)/scan_chains.rpt \
+		$(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
+
+# timing of the placed top in every mode
+report-top-place: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/place.$(mode).rpt)
+
+$(TOP_DIR)/place_report.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stamp,$< flow/common/report.tcl flow/top/report.tcl $(TOP_SDC),)
+
+$(TOP_DIR)/place.%.rpt: $(TOP_DIR)/place_report.stamp $(TOP_DIR)/place.odb
+	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/place.odb FLOW_SDC=constraints/$(TOP).$*.sdc MODE=$* REPORT=$@ \
+		$(call layout,flow/top/report.tcl,$(TOP_DIR)/place.$*.log)

@@ -1,0 +1,78 @@
+include = "signoff/bochnia_rid.limits.toml"
+design = "designs/bochnia_rid.json"
+
+[files]
+synth = "build/bochnia_rid/synth.v"
+def = "build/bochnia_rid/final.def"
+gds = "build/bochnia_rid/final.gds"
+
+[[macro]]
+name = "rid_slice"
+lef = "build/rid_slice/abstract/rid_slice.lef"
+gds = "build/rid_slice/final.gds"
+lib = { slow = "build/rid_slice/abstract/rid_slice_SS.lib", typical = "build/rid_slice/abstract/rid_slice_TT.lib", fast = "build/rid_slice/abstract/rid_slice_FF.lib" }
+report = "build/signoff/rid_slice/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bochnia_rid.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bochnia_rid.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bochnia_rid.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the chains stitched after placement"
+
+[power]
+mode = "func"
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram_256x128 = 2.8
+
+[[timing.port]]
+name = "str*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "wp*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "q_*"
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
