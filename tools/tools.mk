@@ -9,3 +9,8 @@ synthesize = $(GATESYN) tools/synth.tcl -top $(1) -files $(2) -sdc $(3) -libs "$
 # layout step: $(call layout,script,log), with its inputs and outputs in the environment
 layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null \
 	|| { grep -E '^\[?(ERROR|Error)' $(2) | tail -20; exit 1; }
+
+# a plain layout session for the checks
+LAYOUT_SESSION = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+
+include tools/eqcheck.mk
