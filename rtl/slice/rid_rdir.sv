@@ -365,6 +365,13 @@ module rid_rdir (
     if (respond) begin
       qo_tag <= tag;
       qo_data <= respond_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      qo_err <= 1'b0;
+    end else if (respond) begin
       qo_err <= respond_err;
     end
   end

@@ -31,12 +31,10 @@ module rid_slice #(
   localparam int SLOTS = 8;
   localparam int JOBS = 8;
 
-  // one reset register per unit keeps the fanout local
+  // every unit resets at the edge that first samples rst_n low, so no port takes a transfer into a unit in reset
   logic [5:0] reset_unit;
 
-  always_ff @(posedge clk) begin
-    reset_unit <= {6{~rst_n}};
-  end
+  assign reset_unit = {6{~rst_n}};
 
   // chains are stitched in the layout
   assign scan_out = '0;
