@@ -1,0 +1,959 @@
+`timescale 1ns / 1ps
+
+module bochnia_rid_tb;
+  import rid_model_pkg::*;
+
+  class word_queue;
+    word_t words[$];
+  endclass
+
+  localparam int LANES = 12;
+  localparam int STREAMS = 6;
+  localparam int PORTS = 4;
+  localparam int PORT_IDS = (6 * LANES < 64) ? 6 * LANES : 64;
+  localparam int RESET_CYCLES = 12;
+  localparam int RESET_REACH = 9;
+
+  logic clk;
+  logic scan_clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [41:0] scan_in;
+  wire [41:0] scan_out;
+  logic [511:0] str_data[STREAMS];
+  logic str_valid[STREAMS];
+  wire str_ready[STREAMS];
+  wire [511:0] wp_data[PORTS];
+  wire [39:0] wp_addr[PORTS];
+  wire [15:0] wp_strb[PORTS];
+  wire wp_valid[PORTS];
+  logic wp_ready[PORTS];
+  logic q_req_valid;
+  wire q_req_ready;
+  logic [2:0] q_req_slice;
+  logic [1:0] q_req_op;
+  logic [31:0] q_req_arg;
+  logic [7:0] q_req_tag;
+  wire q_rsp_valid;
+  logic q_rsp_ready;
+  wire [7:0] q_rsp_tag;
+  wire [31:0] q_rsp_data;
+  wire q_rsp_err;
+
+  bochnia_rid dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .str0_data(str_data[0]),
+    .str0_valid(str_valid[0]),
+    .str0_ready(str_ready[0]),
+    .str1_data(str_data[1]),
+    .str1_valid(str_valid[1]),
+    .str1_ready(str_ready[1]),
+    .str2_data(str_data[2]),
+    .str2_valid(str_valid[2]),
+    .str2_ready(str_ready[2]),
+    .str3_data(str_data[3]),
+    .str3_valid(str_valid[3]),
+    .str3_ready(str_ready[3]),
+    .str4_data(str_data[4]),
+    .str4_valid(str_valid[4]),
+    .str4_ready(str_ready[4]),
+    .str5_data(str_data[5]),
+    .str5_valid(str_valid[5]),
+    .str5_ready(str_ready[5]),
+    .wp0_data(wp_data[0]),
+    .wp0_addr(wp_addr[0]),
+    .wp0_strb(wp_strb[0]),
+    .wp0_valid(wp_valid[0]),
+    .wp0_ready(wp_ready[0]),
+    .wp1_data(wp_data[1]),
+    .wp1_addr(wp_addr[1]),
+    .wp1_strb(wp_strb[1]),
+    .wp1_valid(wp_valid[1]),
+    .wp1_ready(wp_ready[1]),
+    .wp2_data(wp_data[2]),
+    .wp2_addr(wp_addr[2]),
+    .wp2_strb(wp_strb[2]),
+    .wp2_valid(wp_valid[2]),
+    .wp2_ready(wp_ready[2]),
+    .wp3_data(wp_data[3]),
+    .wp3_addr(wp_addr[3]),
+    .wp3_strb(wp_strb[3]),
+    .wp3_valid(wp_valid[3]),
+    .wp3_ready(wp_ready[3]),
+    .q_req_valid(q_req_valid),
+    .q_req_ready(q_req_ready),
+    .q_req_slice(q_req_slice),
+    .q_req_op(q_req_op),
+    .q_req_arg(q_req_arg),
+    .q_req_tag(q_req_tag),
+    .q_rsp_valid(q_rsp_valid),
+    .q_rsp_ready(q_rsp_ready),
+    .q_rsp_tag(q_rsp_tag),
+    .q_rsp_data(q_rsp_data),
+    .q_rsp_err(q_rsp_err)
+  );
+
+  // clocks
+
+  real period_ns;
+  real scan_period_ns;
+  bit clk_on;
+  bit scan_on;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 0.714;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_on || clk) clk = ~clk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    scan_period_ns = 10.0;
+    forever begin
+      #(scan_period_ns / 2.0);
+      if (scan_on || scan_clk) scan_clk = ~scan_clk;
+    end
+  end
+
+  // bench state
+
+  rid_top_model model;
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint watchdog;
+  bit running;
+  int corrupt;
+
+  word_queue stream_q[STREAMS];
+  word_t stream_word[STREAMS];
+  bit stream_took[STREAMS];
+  int stream_gap_pct;
+  longint window_words[STREAMS];
+
+  int wp_mode[PORTS];
+  int wp_stall_pct;
+  int wp_burst[PORTS];
+  bit wp_hold[PORTS];
+  bit [39:0] wp_hold_addr[PORTS];
+  bit [15:0] wp_hold_strb[PORTS];
+  bit [511:0] wp_hold_data[PORTS];
+
+  rid_query query_q[$];
+  rid_query presented;
+  bit query_took;
+  int query_gap_pct;
+  rid_query owed[int];
+  int tag_next;
+  int rsp_mode;
+  int rsp_stall_pct;
+  bit rsp_hold;
+  bit [7:0] rsp_hold_tag;
+  bit [31:0] rsp_hold_data;
+  bit rsp_hold_err;
+  int answered;
+
+  int dir_owed[STREAMS];
+  longint dir_last_visible[STREAMS];
+  int dir_floor[STREAMS];
+  int unsigned done_floor[STREAMS];
+
+  int reset_req;
+  int resets;
+  int owed_max;
+  longint request_blocked;
+  longint reset_fall;
+  longint reset_rise;
+  bit ready_seen[STREAMS + 1];
+  bit drop_req;
+
+  longint window_start;
+  longint window_end;
+  longint window_ids;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 20) $display("ERROR edge %0d: %s", cycle + 1, text);
+  endtask
+
+  function automatic void clear_traffic();
+    foreach (stream_q[s]) begin
+      word_queue target;
+      target = stream_q[s];
+      target.words.delete();
+    end
+    query_q.delete();
+    drop_req = 1'b1;
+  endfunction
+
+  function automatic void clear_books(longint t);
+    model.reset_state(t);
+    owed.delete();
+    rsp_hold = 1'b0;
+    foreach (wp_hold[p]) wp_hold[p] = 1'b0;
+    foreach (dir_owed[s]) begin
+      dir_owed[s] = 0;
+      dir_last_visible[s] = -NEVER;
+      dir_floor[s] = 0;
+      done_floor[s] = 0;
+    end
+  endfunction
+
+  // one clk edge: drive the inputs it samples, then account for its transfers
+
+  event stepped;
+
+  always @(negedge clk) begin
+    if (running) step();
+    ->stepped;
+  end
+
+  task automatic step();
+    longint t;
+    bit in_reset;
+    bit hold_inputs;
+    t = cycle + 1;
+    hold_inputs = 1'b0;
+
+    if (reset_req > 0) begin
+      real offset;
+      longint base;
+      int length;
+      bit was_high;
+      offset = period_ns * (($urandom % 2) ? 0.05 + 0.4 * ($urandom % 1000) / 1000.0
+                                            : 0.55 + 0.4 * ($urandom % 1000) / 1000.0);
+      base = (offset < period_ns / 2.0) ? t : t + 1;
+      length = reset_req;
+      was_high = (rst_n === 1'b1);
+      if (was_high) reset_fall = base;
+      reset_rise = base + length;
+      fork
+        drive_reset(offset, length);
+      join_none
+      reset_req = 0;
+      resets++;
+      hold_inputs = 1'b1;
+    end
+    in_reset = (t >= reset_fall && t < reset_rise);
+    if (t == reset_fall) clear_books(t);
+
+    // inputs
+    foreach (str_valid[s]) begin
+      if (drop_req || hold_inputs || stream_took[s]) begin
+        str_valid[s] = 1'b0;
+        stream_took[s] = 1'b0;
+      end
+      if (!hold_inputs && !str_valid[s] && stream_q[s].words.size() != 0 && ($urandom % 100) >= stream_gap_pct) begin
+        word_queue source;
+        source = stream_q[s];
+        stream_word[s] = source.words.pop_front();
+        str_valid[s] = 1'b1;
+        str_data[s] = stream_word[s];
+      end
+    end
+    if (drop_req || hold_inputs || query_took) begin
+      q_req_valid = 1'b0;
+      query_took = 1'b0;
+      presented = null;
+    end
+    drop_req = 1'b0;
+    if (!hold_inputs && !q_req_valid && query_q.size() != 0 && ($urandom % 100) >= query_gap_pct) begin
+      int tries;
+      tries = 0;
+      while (owed.exists(tag_next) && tries < 256) begin
+        tag_next = (tag_next + 1) % 256;
+        tries++;
+      end
+      if (!owed.exists(tag_next)) begin
+        presented = query_q.pop_front();
+        presented.tag = tag_next;
+        tag_next = (tag_next + 1) % 256;
+        q_req_valid = 1'b1;
+        q_req_slice = presented.slice[2:0];
+        q_req_op = presented.op[1:0];
+        q_req_arg = presented.arg;
+        q_req_tag = presented.tag[7:0];
+      end
+    end
+    foreach (wp_ready[p]) begin
+      case (wp_mode[p])
+        0: wp_ready[p] = 1'b1;
+        1: wp_ready[p] = (($urandom % 100) >= wp_stall_pct);
+        2: wp_ready[p] = 1'b0;
+        default: begin
+          if (wp_burst[p] <= 0) begin
+            wp_ready[p] = ~wp_ready[p];
+            wp_burst[p] = wp_ready[p] ? $urandom_range(60, 1) : $urandom_range(200, 1);
+          end
+          wp_burst[p]--;
+        end
+      endcase
+    end
+    case (rsp_mode)
+      0: q_rsp_ready = 1'b1;
+      1: q_rsp_ready = (($urandom % 100) >= rsp_stall_pct);
+      default: q_rsp_ready = 1'b0;
+    endcase
+
+    // reset window
+    if (in_reset) begin
+      if (t >= reset_fall + RESET_REACH) begin
+        foreach (str_ready[s]) if (str_ready[s] !== 1'b0) fail($sformatf("str%0d_ready high in reset", s));
+        if (q_req_ready !== 1'b0) fail("q_req_ready high in reset");
+        foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid high in reset", p));
+        if (q_rsp_valid !== 1'b0) fail("q_rsp_valid high in reset");
+      end
+      foreach (ready_seen[i]) ready_seen[i] = 1'b0;
+      cycle++;
+      return;
+    end
+    if (t >= reset_rise && t < reset_rise + RESET_CYCLES) begin
+      foreach (str_ready[s]) if (str_ready[s] === 1'b1) ready_seen[s] = 1'b1;
+      if (q_req_ready === 1'b1) ready_seen[STREAMS] = 1'b1;
+    end
+    if (t == reset_rise + RESET_CYCLES - 1 && test_mode == 1'b0) begin
+      foreach (ready_seen[i])
+        if (!ready_seen[i])
+          fail($sformatf("%s not ready within %0d cycles of reset", i == STREAMS ? "q_req" : $sformatf("str%0d", i),
+                         RESET_CYCLES));
+    end
+
+    // responses, judged when first seen
+    if (rsp_hold) begin
+      if (q_rsp_valid !== 1'b1) fail("q_rsp_valid withdrawn before the response was taken");
+      else if (q_rsp_tag !== rsp_hold_tag || q_rsp_data !== rsp_hold_data || q_rsp_err !== rsp_hold_err)
+        fail("stalled response changed");
+    end
+    if (q_rsp_valid === 1'b1) begin
+      if (!rsp_hold) judge_response(t);
+      if (q_rsp_ready) begin
+        if (owed.exists(q_rsp_tag)) owed.delete(q_rsp_tag);
+        answered++;
+        rsp_hold = 1'b0;
+      end else begin
+        rsp_hold = 1'b1;
+        rsp_hold_tag = q_rsp_tag;
+        rsp_hold_data = q_rsp_data;
+        rsp_hold_err = q_rsp_err;
+      end
+    end else begin
+      if (q_rsp_valid !== 1'b0) fail("q_rsp_valid unknown");
+      rsp_hold = 1'b0;
+    end
+
+    // write ports
+    foreach (wp_valid[p]) begin
+      if (wp_hold[p]) begin
+        if (wp_valid[p] !== 1'b1) fail($sformatf("wp%0d_valid withdrawn before the line was taken", p));
+        else if (wp_addr[p] !== wp_hold_addr[p] || wp_strb[p] !== wp_hold_strb[p])
+          fail($sformatf("wp%0d stalled line changed address or strobes", p));
+        else
+          for (int k = 0; k < LINE_SLOTS; k++)
+            if (wp_hold_strb[p][k] && wp_data[p][32*k +: 32] !== wp_hold_data[p][32*k +: 32])
+              fail($sformatf("wp%0d stalled line slot %0d changed", p, k));
+      end
+      wp_hold[p] = 1'b0;
+      if (wp_valid[p] === 1'b1) begin
+        if (wp_ready[p]) begin
+          string text;
+          bit [511:0] data;
+          data = wp_data[p];
+          if (corrupt == 1) data[31:0] = data[31:0] + 1;
+          if ($isunknown({wp_addr[p], wp_strb[p]})) fail($sformatf("wp%0d line with unknown address or strobes", p));
+          text = model.write_line(wp_addr[p], wp_strb[p], data, t);
+          if (text != "") fail($sformatf("wp%0d: %s", p, text));
+          if (t >= window_start && t < window_end) window_ids += $countones(wp_strb[p]);
+        end else begin
+          wp_hold[p] = 1'b1;
+          wp_hold_addr[p] = wp_addr[p];
+          wp_hold_strb[p] = wp_strb[p];
+          wp_hold_data[p] = wp_data[p];
+        end
+      end else if (wp_valid[p] !== 1'b0) begin
+        fail($sformatf("wp%0d_valid unknown", p));
+      end
+    end
+
+    // requests
+    if (owed.size() > owed_max) owed_max = owed.size();
+    if (q_req_valid && q_req_ready !== 1'b1 && !q_rsp_ready) request_blocked++;
+    if (q_req_valid && q_req_ready === 1'b1) begin
+      take_query(presented, t);
+      query_took = 1'b1;
+    end
+
+    // streams
+    foreach (str_valid[s]) begin
+      if (str_valid[s] && str_ready[s] === 1'b1) begin
+        void'(model.take_word(s, stream_word[s], t));
+        stream_took[s] = 1'b1;
+        if (t >= window_start && t < window_end) window_words[s]++;
+      end
+    end
+
+    cycle++;
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog at cycle %0d", cycle));
+      finish_run();
+    end
+  endtask
+
+  // rst_n falls between clk edges and stays low for length cycles
+  task automatic drive_reset(real offset, int length);
+    #(offset);
+    rst_n = 1'b0;
+    #(period_ns * length);
+    rst_n = 1'b1;
+  endtask
+
+  // queries
+
+  task automatic take_query(rid_query q, longint t);
+    int s;
+    s = q.slice;
+    q.take_edge = t;
+    if (s < STREAMS && q.op != OP_DONE) begin
+      q.window_ok = (dir_owed[s] == 0) && (dir_last_visible[s] + SWAP_CYCLES <= t);
+      foreach (owed[tag]) begin
+        rid_query other;
+        other = owed[tag];
+        if (other.slice == s && other.op != OP_DONE) other.window_ok = 0;
+      end
+      dir_owed[s]++;
+      q.mono_floor = dir_floor[s];
+      model.slices[s].note_query(q);
+    end
+    if (s < STREAMS && q.op == OP_DONE) begin
+      rid_slice_model m;
+      m = model.slices[s];
+      q.done_floor = done_floor[s];
+      q.done_now = m.done_count;
+      q.done_exact = m.idle() && (m.last_take_edge + 256 <= t);
+      foreach (m.jobs[i]) if (m.jobs[i].complete_edge + 256 > t) q.done_exact = 0;
+    end
+    if (owed.exists(q.tag)) fail($sformatf("tag %0d reused while owed", q.tag));
+    owed[q.tag] = q;
+  endtask
+
+  task automatic judge_response(longint v);
+    rid_query q;
+    int s;
+    bit [31:0] data;
+    data = q_rsp_data;
+    if (corrupt == 2) data = data ^ 32'h4;
+    if (!owed.exists(q_rsp_tag)) begin
+      fail($sformatf("response with tag %0d that is not owed", q_rsp_tag));
+      return;
+    end
+    q = owed[q_rsp_tag];
+    s = q.slice;
+    if ($isunknown({q_rsp_err, q_rsp_data})) fail($sformatf("response tag %0d has unknown bits", q.tag));
+    if (s >= STREAMS) begin
+      if (q_rsp_err !== 1'b1 || data !== 0)
+        fail($sformatf("slice %0d request answered err %0d data %0d", s, q_rsp_err, data));
+      return;
+    end
+    if (q.op == OP_DONE) begin
+      rid_slice_model m;
+      m = model.slices[s];
+      if (q_rsp_err !== 1'b0) fail($sformatf("DONE of slice %0d answered with q_rsp_err", s));
+      if (data > m.done_count)
+        fail($sformatf("DONE of slice %0d counts %0d jobs, only %0d have all lines accepted", s, data, m.done_count));
+      if (data < q.done_floor)
+        fail($sformatf("DONE of slice %0d counts %0d jobs, an earlier answer counted %0d", s, data, q.done_floor));
+      if (q.done_exact && data != q.done_now)
+        fail($sformatf("DONE of slice %0d counts %0d jobs of %0d when idle", s, data, q.done_now));
+      model.note_done(s, data, v);
+      if (data > done_floor[s]) done_floor[s] = data;
+      return;
+    end
+    begin
+      rid_slice_model m;
+      int lo;
+      int hi;
+      int used;
+      string text;
+      m = model.slices[s];
+      hi = 0;
+      lo = 0;
+      foreach (m.dirs[i]) begin
+        if (m.dirs[i].end_edge < v) hi = i;
+        if (q.window_ok && m.dirs[i].seen_edge + SWAP_CYCLES <= q.take_edge) lo = i;
+      end
+      if (q.mono_floor > lo) lo = q.mono_floor;
+      text = m.check_answer(q, lo, hi, q_rsp_err, data, v, used);
+      if (text != "")
+        fail($sformatf("slice %0d op %0d arg %0d tag %0d taken at %0d: %s", s, q.op, q.arg, q.tag, q.take_edge, text));
+      if (used > dir_floor[s]) dir_floor[s] = used;
+      dir_owed[s]--;
+      dir_last_visible[s] = v;
+    end
+  endtask
+
+  // job and query makers
+
+  task automatic push_job(int s, bit [3:0] opcode, bit dir_en, int count, int kind, bit aligned = 0,
+                          bit [39:0] addr = 0);
+    word_t cfg;
+    bit [31:0] base_row;
+    bit [39:0] out_addr;
+    word_queue target;
+    out_addr = (addr != 0) ? addr : {$urandom, $urandom};
+    if (aligned) out_addr[5:0] = 0;
+    base_row = (($urandom % 4) == 0) ? 32'hffff_ffff - $urandom_range(4000, 0) : $urandom;
+    cfg = config_word(opcode, dir_en, count[23:0], base_row, out_addr, {16{$urandom}});
+    target = stream_q[s];
+    target.words.push_back(cfg);
+    for (int w = 0; w < count; w++) begin
+      word_t word;
+      word = make_word(kind);
+      target.words.push_back(word);
+    end
+  endtask
+
+  function automatic word_t make_word(int kind);
+    case (kind)
+      0: return rid_words::random_bits(500);
+      1: return (($urandom % 5) == 0) ? word_t'(0) : rid_words::sparse(4);
+      2: return word_t'(0);
+      default: begin
+        case ($urandom % 6)
+          0: return rid_words::random_bits(500);
+          1: return word_t'(0);
+          2: return '1;
+          3: return rid_words::sparse(LANES);
+          4: return rid_words::random_bits(30);
+          default: return rid_words::sparse(3 * LANES);
+        endcase
+      end
+    endcase
+  endfunction
+
+  task automatic push_query(int s, int op, bit [31:0] arg);
+    rid_query q;
+    q = new();
+    q.slice = s;
+    q.op = op;
+    q.arg = arg;
+    query_q.push_back(q);
+  endtask
+
+  task automatic push_random_query();
+    int s;
+    int op;
+    rid_dir d;
+    int unsigned span;
+    s = $urandom % 8;
+    op = $urandom % 4;
+    if (s >= STREAMS) begin
+      push_query(s, op, $urandom);
+      return;
+    end
+    d = model.slices[s].dirs[model.slices[s].dirs.size() - 1];
+    span = (op == OP_RANK) ? d.pages : d.total();
+    push_query(s, op, (op > OP_SELECT) ? $urandom : (($urandom % 6) == 0) ? span : $urandom_range(span + 1, 0));
+  endtask
+
+  // waiting
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(stepped);
+  endtask
+
+  function automatic bit streams_busy();
+    foreach (stream_q[s]) if (stream_q[s].words.size() != 0 || str_valid[s]) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit model_busy();
+    foreach (model.slices[s]) if (!model.slices[s].idle()) return 1;
+    return model.lines_owed != 0;
+  endfunction
+
+  task automatic wait_queries();
+    while (query_q.size() != 0 || q_req_valid || owed.size() != 0) @(stepped);
+  endtask
+
+  task automatic wait_idle();
+    while (streams_busy() || model_busy() || query_q.size() != 0 || q_req_valid || owed.size() != 0) @(stepped);
+  endtask
+
+  task automatic settle();
+    wait_idle();
+    wait_cycles(2 * SWAP_CYCLES);
+  endtask
+
+  task automatic top_reset(int length);
+    clear_traffic();
+    reset_req = length;
+    wait_cycles(1);
+  endtask
+
+  task automatic set_ports(int mode);
+    foreach (wp_mode[p]) wp_mode[p] = mode;
+  endtask
+
+  task automatic check_done_all();
+    wait_idle();
+    wait_cycles(260);
+    for (int s = 0; s < STREAMS; s++) push_query(s, OP_DONE, 0);
+    wait_queries();
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    set_ports(0);
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < 5; j++) push_job(s, 4'd1, j == 1, 40, 0, 1);
+    window_start = cycle + 300;
+    window_end = cycle + 3300;
+    while (cycle < window_end) begin
+      if (query_q.size() == 0 && ($urandom % 40) == 0) push_random_query();
+      wait_cycles(1);
+    end
+    foreach (stream_q[s]) if (stream_q[s].words.size() == 0) fail($sformatf("stream %0d ran dry inside the window", s));
+    settle();
+    $display("FIGURE port_fill_pct %0.2f", 100.0 * window_ids / (PORT_IDS * (window_end - window_start)));
+  endtask
+
+  task automatic run_sparse();
+    real worst;
+    set_ports(0);
+    for (int s = 0; s < STREAMS; s++)
+      for (int j = 0; j < 4; j++) push_job(s, 4'd1, j == 2, 350, 1);
+    window_start = cycle + 150;
+    window_end = cycle + 1250;
+    while (cycle < window_end) wait_cycles(1);
+    settle();
+    worst = 100.0;
+    foreach (window_words[s]) begin
+      real rate;
+      rate = 100.0 * window_words[s] / (window_end - window_start);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE word_rate_pct %0.2f", worst);
+  endtask
+
+  task automatic run_query();
+    rid_job a;
+    rid_job b;
+    rid_job c;
+    rid_job d;
+    bit [39:0] shared_addr;
+    int first0;
+    int first1;
+    set_ports(0);
+    for (int s = 0; s < 8; s++) begin
+      push_query(s, OP_RANK, 0);
+      push_query(s, OP_STATUS, 0);
+      push_query(s, OP_DONE, 0);
+    end
+    wait_queries();
+    for (int s = 0; s < STREAMS; s++) begin
+      push_job(s, 4'd1, 1'b1, 5 + 7 * s, 3);
+      push_job(s, 4'd1, 1'b0, 1, 0);
+    end
+    settle();
+
+    // responses collide while q_rsp_ready is held low
+    for (int round = 0; round < 3; round++) begin
+      longint stop;
+      rsp_mode = 2;
+      stop = cycle + 250;
+      while (cycle < stop) begin
+        while (query_q.size() < 2) begin
+          push_query(cycle % STREAMS, OP_RANK, $urandom_range(40, 0));
+          if (($urandom % 4) == 0) push_random_query();
+        end
+        wait_cycles(1);
+      end
+      rsp_mode = round == 2 ? 1 : 0;
+      rsp_stall_pct = 50;
+      stop = cycle + 60;
+      while (cycle < stop) begin
+        if (query_q.size() < 2) push_random_query();
+        wait_cycles(1);
+      end
+    end
+    query_q.delete();
+    rsp_mode = 0;
+    wait_queries();
+
+    // DONE orders two jobs that write one address
+    shared_addr = {$urandom, $urandom} & ~40'h3f;
+    wp_mode[0] = 2;
+    first0 = model.slices[0].jobs.size();
+    first1 = model.slices[1].jobs.size();
+    push_job(0, 4'd1, 1'b0, 6, 0, 1, shared_addr);
+    push_job(0, 4'd1, 1'b0, 6, 0, 1, shared_addr);
+    push_job(1, 4'd1, 1'b0, 6, 0, 1, shared_addr);
+    while (model.slices[0].jobs.size() < first0 + 2 || model.slices[1].jobs.size() < first1 + 1) wait_cycles(1);
+    a = model.slices[0].jobs[first0];
+    b = model.slices[0].jobs[first0 + 1];
+    c = model.slices[1].jobs[first1];
+    for (int i = 0; i < 400; i++) begin
+      if (query_q.size() == 0 && owed.size() < 4) begin
+        push_query(0, OP_DONE, 0);
+        push_query(1, OP_DONE, 0);
+      end
+      wait_cycles(1);
+    end
+    wp_mode[0] = 0;
+    while (!(a.complete && b.complete && c.complete)) begin
+      if (query_q.size() == 0 && owed.size() < 4) push_query(0, OP_DONE, 0);
+      wait_cycles(1);
+    end
+    wait_queries();
+    push_query(0, OP_DONE, 0);
+    push_query(1, OP_DONE, 0);
+    wait_queries();
+    if (done_floor[0] < model.slices[0].done_count || done_floor[1] < model.slices[1].done_count)
+      fail("DONE did not count the jobs on the shared address");
+    push_job(2, 4'd1, 1'b0, 6, 0, 1, shared_addr);
+    settle();
+    d = model.slices[2].jobs[model.slices[2].jobs.size() - 1];
+    begin
+      string text;
+      text = model.check_memory(d);
+      if (text != "") fail($sformatf("job issued after DONE counted the others: %s", text));
+    end
+
+    for (int i = 0; i < 200; i++) push_random_query();
+    wait_queries();
+  endtask
+
+  task automatic run_reset();
+    set_ports(1);
+    wp_stall_pct = 30;
+    for (int r = 0; r < 4; r++) begin
+      longint stop;
+      stop = cycle + $urandom_range(500, 150);
+      while (cycle < stop) begin
+        for (int s = 0; s < STREAMS; s++)
+          if (stream_q[s].words.size() < 3) push_job(s, 4'd1, ($urandom % 3) == 0, $urandom_range(4, 0), 3);
+        if (query_q.size() < 2) push_random_query();
+        wait_cycles(1);
+      end
+      top_reset(RESET_CYCLES);
+      while (cycle < reset_rise + 40) begin
+        for (int s = 0; s < STREAMS; s++)
+          if (stream_q[s].words.size() < 3) push_job(s, 4'd1, ($urandom % 3) == 0, $urandom_range(4, 0), 3);
+        if (query_q.size() < 2) push_random_query();
+        wait_cycles(1);
+      end
+    end
+    settle();
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 3, 0);
+    settle();
+    for (int i = 0; i < 30; i++) push_random_query();
+    wait_queries();
+  endtask
+
+  task automatic scan_phase(int periods, bit shifting);
+    bit [5:0] sent[$];
+    for (int k = 0; k < periods; k++) begin
+      @(negedge scan_clk);
+      if (shifting && sent.size() >= 2 && scan_out[5:0] !== sent[sent.size() - 2])
+        fail($sformatf("scan_out[5:0] %b, expected %b shifted in two scan_clk edges earlier", scan_out[5:0],
+                       sent[sent.size() - 2]));
+      foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid high in test mode", p));
+      if (q_rsp_valid !== 1'b0) fail("q_rsp_valid high in test mode");
+      scan_in = {$urandom, $urandom};
+      sent.push_back(scan_in[5:0]);
+    end
+  endtask
+
+  task automatic stop_clocks();
+    clk_on = 1'b0;
+    scan_on = 1'b0;
+    #(2 * scan_period_ns);
+  endtask
+
+  task automatic run_modes();
+    set_ports(0);
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 4, 0);
+    settle();
+
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #(scan_period_ns);
+    scan_on = 1'b1;
+    scan_phase(20, 1'b0);
+
+    stop_clocks();
+    scan_en = 1'b1;
+    #(scan_period_ns);
+    clk_on = 1'b1;
+    scan_on = 1'b1;
+    scan_phase(40, 1'b1);
+
+    stop_clocks();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(scan_period_ns);
+    clk_on = 1'b1;
+    wait_cycles(4);
+    top_reset(RESET_CYCLES + 4);
+    wait_cycles(RESET_CYCLES + 20);
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 6, 3);
+    settle();
+    for (int i = 0; i < 40; i++) push_random_query();
+    wait_queries();
+  endtask
+
+  task automatic run_random();
+    longint stop;
+    stream_gap_pct = 10;
+    query_gap_pct = 30;
+    set_ports(3);
+    rsp_mode = 1;
+    rsp_stall_pct = 30;
+    wp_stall_pct = 40;
+    stop = cycle + 4000;
+    while (cycle < stop) begin
+      for (int s = 0; s < STREAMS; s++)
+        if (stream_q[s].words.size() < 3) begin
+          int kind;
+          kind = $urandom % 25;
+          if (kind == 0) push_job(s, 4'($urandom_range(15, 2)), $urandom % 2, $urandom_range(3, 0), 3);
+          else if (kind == 1) push_job(s, 4'd1, 1'b1, 0, 3);
+          else if (kind == 2) push_job(s, 4'd1, 1'b0, 4, 3, 1, 40'hff_ffff_ffc0);
+          else push_job(s, 4'd1, ($urandom % 3) == 0, $urandom_range(5, 0), 3, $urandom % 2);
+        end
+      if (query_q.size() < 2 && ($urandom % 3) == 0) push_random_query();
+      if (($urandom % 400) == 0) wp_mode[$urandom % PORTS] = $urandom % 4;
+      if (($urandom % 600) == 0) rsp_mode = $urandom % 3;
+      if (rsp_mode == 2 && ($urandom % 150) == 0) rsp_mode = 1;
+      if (($urandom % 2000) == 0) top_reset(RESET_CYCLES + $urandom % 4);
+      wait_cycles(1);
+    end
+    set_ports(1);
+    rsp_mode = 1;
+    settle();
+  endtask
+
+  // end of run
+
+  task automatic finish_run();
+    running = 1'b0;
+    foreach (model.slices[s]) begin
+      if (model.slices[s].cur != null)
+        fail($sformatf("slice %0d job %0d still takes words", s, model.slices[s].cur.seq));
+    end
+    if (model.lines_owed != 0) fail($sformatf("%0d lines never written, first %s", model.lines_owed, model.first_owed()));
+    if (owed.size() != 0) fail($sformatf("%0d queries never answered", owed.size()));
+    foreach (model.slices[s]) begin
+      int ids;
+      ids = 0;
+      foreach (model.slices[s].jobs[j]) ids += model.slices[s].jobs[j].ids.size();
+      $display("slice %0d: %0d jobs, %0d IDs, %0d counted done", s, model.slices[s].jobs.size(), ids,
+               model.slices[s].done_count);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d lines, %0d IDs, %0d responses, %0d resets, %0d owed at most, %0d cycles with requests held, %0d errors",
+             test_name, model.lines_written, model.ids_written, answered, resets, owed_max, request_blocked, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_on = 1'b1;
+    scan_on = 1'b0;
+    foreach (str_valid[s]) begin
+      stream_q[s] = new();
+      str_valid[s] = 1'b0;
+      str_data[s] = '0;
+      stream_took[s] = 1'b0;
+      window_words[s] = 0;
+    end
+    foreach (wp_ready[p]) begin
+      wp_ready[p] = 1'b0;
+      wp_mode[p] = 0;
+      wp_burst[p] = 0;
+      wp_hold[p] = 1'b0;
+    end
+    q_req_valid = 1'b0;
+    q_req_slice = '0;
+    q_req_op = '0;
+    q_req_arg = '0;
+    q_req_tag = '0;
+    q_rsp_ready = 1'b0;
+    errors = 0;
+    cycle = 0;
+    running = 1'b0;
+    corrupt = 0;
+    stream_gap_pct = 0;
+    wp_stall_pct = 0;
+    query_took = 1'b0;
+    query_gap_pct = 0;
+    presented = null;
+    tag_next = 0;
+    rsp_mode = 0;
+    rsp_stall_pct = 0;
+    rsp_hold = 1'b0;
+    answered = 0;
+    reset_req = 0;
+    resets = 0;
+    owed_max = 0;
+    request_blocked = 0;
+    reset_fall = 1;
+    reset_rise = NEVER;
+    drop_req = 1'b0;
+    window_start = 0;
+    window_end = 0;
+    window_ids = 0;
+    foreach (ready_seen[i]) ready_seen[i] = 1'b0;
+    seed = 1;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("corrupt=%d", corrupt)) begin
+    end
+    void'($urandom(seed));
+    model = new(LANES);
+    clear_books(0);
+    watchdog = 30000;
+
+    running = 1'b1;
+    wait_cycles(3);
+    reset_req = RESET_CYCLES + 4;
+    wait_cycles(RESET_CYCLES + 8);
+
+    case (test_name)
+      "workload": run_workload();
+      "sparse": run_sparse();
+      "query": run_query();
+      "reset": run_reset();
+      "modes": run_modes();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    check_done_all();
+    settle();
+    wait_cycles(60);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,1 @@
+tb/model/rid_model_pkg.sv
