@@ -21,6 +21,7 @@
   "rtl/top/rid_fifo.sv",
   "rtl/top/rid_inpipe.sv",
   "rtl/top/rid_line_asm.sv",
+  "rtl/top/rid_qport.sv",
   "rtl/top/rid_qrt.sv",
   "rtl/top/rid_rst_ctrl.sv",
   "rtl/top/rid_scan_ports.sv",
@@ -62,7 +63,8 @@
    "+test=query",
    "+test=reset",
    "+test=modes",
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

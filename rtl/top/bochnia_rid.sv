@@ -92,9 +92,9 @@ module bochnia_rid (
 
   logic [5:0]            qi_valid;
   logic [5:0]            qi_ready;
-  logic [1:0]            qi_op;
-  logic [31:0]           qi_arg;
-  logic [7:0]            qi_tag;
+  logic [6*2-1:0]        qi_op;
+  logic [6*32-1:0]       qi_arg;
+  logic [6*8-1:0]        qi_tag;
   logic [5:0]            qo_valid;
   logic [6*8-1:0]        qo_tag;
   logic [6*32-1:0]       qo_data;
@@ -180,7 +180,7 @@ module bochnia_rid (
   assign str5_ready = str_ready[5];
 
   rid_inpipe #(
-    .EXTRA_STAGES(1)
+    .ROUTE_STAGES(1)
   ) u_inpipe0 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[0]),
@@ -193,7 +193,7 @@ module bochnia_rid (
   );
 
   rid_inpipe #(
-    .EXTRA_STAGES(2)
+    .ROUTE_STAGES(2)
   ) u_inpipe1 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[1]),
@@ -206,7 +206,7 @@ module bochnia_rid (
   );
 
   rid_inpipe #(
-    .EXTRA_STAGES(1)
+    .ROUTE_STAGES(1)
   ) u_inpipe2 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[2]),
@@ -219,7 +219,7 @@ module bochnia_rid (
   );
 
   rid_inpipe #(
-    .EXTRA_STAGES(2)
+    .ROUTE_STAGES(2)
   ) u_inpipe3 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[3]),
@@ -232,7 +232,7 @@ module bochnia_rid (
   );
 
   rid_inpipe #(
-    .EXTRA_STAGES(1)
+    .ROUTE_STAGES(1)
   ) u_inpipe4 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[4]),
@@ -245,7 +245,7 @@ module bochnia_rid (
   );
 
   rid_inpipe #(
-    .EXTRA_STAGES(2)
+    .ROUTE_STAGES(2)
   ) u_inpipe5 (
     .clk(clk_g0),
     .rst_n(slice_rst_n[5]),
@@ -272,9 +272,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[0]),
     .qi_valid(qi_valid[0]),
     .qi_ready(qi_ready[0]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*0 +: 2]),
+    .qi_arg(qi_arg[32*0 +: 32]),
+    .qi_tag(qi_tag[8*0 +: 8]),
     .qo_valid(qo_valid[0]),
     .qo_tag(qo_tag[8*0 +: 8]),
     .qo_data(qo_data[32*0 +: 32]),
@@ -299,9 +299,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[1]),
     .qi_valid(qi_valid[1]),
     .qi_ready(qi_ready[1]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*1 +: 2]),
+    .qi_arg(qi_arg[32*1 +: 32]),
+    .qi_tag(qi_tag[8*1 +: 8]),
     .qo_valid(qo_valid[1]),
     .qo_tag(qo_tag[8*1 +: 8]),
     .qo_data(qo_data[32*1 +: 32]),
@@ -326,9 +326,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[2]),
     .qi_valid(qi_valid[2]),
     .qi_ready(qi_ready[2]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*2 +: 2]),
+    .qi_arg(qi_arg[32*2 +: 32]),
+    .qi_tag(qi_tag[8*2 +: 8]),
     .qo_valid(qo_valid[2]),
     .qo_tag(qo_tag[8*2 +: 8]),
     .qo_data(qo_data[32*2 +: 32]),
@@ -353,9 +353,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[3]),
     .qi_valid(qi_valid[3]),
     .qi_ready(qi_ready[3]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*3 +: 2]),
+    .qi_arg(qi_arg[32*3 +: 32]),
+    .qi_tag(qi_tag[8*3 +: 8]),
     .qo_valid(qo_valid[3]),
     .qo_tag(qo_tag[8*3 +: 8]),
     .qo_data(qo_data[32*3 +: 32]),
@@ -380,9 +380,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[4]),
     .qi_valid(qi_valid[4]),
     .qi_ready(qi_ready[4]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*4 +: 2]),
+    .qi_arg(qi_arg[32*4 +: 32]),
+    .qi_tag(qi_tag[8*4 +: 8]),
     .qo_valid(qo_valid[4]),
     .qo_tag(qo_tag[8*4 +: 8]),
     .qo_data(qo_data[32*4 +: 32]),
@@ -407,9 +407,9 @@ module bochnia_rid (
     .dr_ready(dr_ready[5]),
     .qi_valid(qi_valid[5]),
     .qi_ready(qi_ready[5]),
-    .qi_op(qi_op),
-    .qi_arg(qi_arg),
-    .qi_tag(qi_tag),
+    .qi_op(qi_op[2*5 +: 2]),
+    .qi_arg(qi_arg[32*5 +: 32]),
+    .qi_tag(qi_tag[8*5 +: 8]),
     .qo_valid(qo_valid[5]),
     .qo_tag(qo_tag[8*5 +: 8]),
     .qo_data(qo_data[32*5 +: 32]),

@@ -39,7 +39,7 @@ module rid_drain #(
 
     rid_line_asm #(
       .LANES(LANES),
-      .RX_STAGE(s % 2 == 1)
+      .HOP_STAGE(s % 2 == 1)
     ) u_asm (
       .clk(clk),
       .rst_n(slice_rst_n[s]),

@@ -1,5 +1,5 @@
 module rid_inpipe #(
-  parameter int EXTRA_STAGES = 1
+  parameter int ROUTE_STAGES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,46 +11,34 @@ module rid_inpipe #(
   input  logic         out_ready
 );
 
-  logic [511:0] stage_data [EXTRA_STAGES+1];
-  logic         stage_valid [EXTRA_STAGES+1];
-  logic         stage_ready [EXTRA_STAGES+2];
+  logic [511:0] stage_data [ROUTE_STAGES+2];
+  logic         stage_valid [ROUTE_STAGES+2];
+  logic         stage_ready [ROUTE_STAGES+2];
 
-  // skid register at the pins
-  rid_skid #(
-    .WIDTH(512)
-  ) u_pin (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_data(in_data),
-    .in_valid(in_valid),
-    .in_ready(in_ready),
-    .out_data(stage_data[0]),
-    .out_valid(stage_valid[0]),
-    .out_ready(stage_ready[1])
-  );
+  assign stage_data[0] = in_data;
+  assign stage_valid[0] = in_valid;
+  assign in_ready = stage_ready[0];
 
-  // route stages: single registers that move whenever the next one takes, so the
-  // slice ready ripples back through them within the cycle
-  for (genvar i = 1; i <= EXTRA_STAGES; i++) begin : g_stage
-    assign stage_ready[i] = ~stage_valid[i] | stage_ready[i+1];
-
-    always_ff @(posedge clk) begin
-      if (stage_ready[i]) begin
-        stage_data[i] <= stage_data[i-1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_valid[i] <= 1'b0;
-      end else if (stage_ready[i]) begin
-        stage_valid[i] <= stage_valid[i-1];
-      end
-    end
+  // skid stages at the pins and at each route hop
+  // every ready is registered one hop away, and the slice's str_ready loads only the last stage
+  for (genvar i = 0; i <= ROUTE_STAGES; i++) begin : g_stage
+    rid_skid #(
+      .WIDTH(512),
+      .INVERT(i % 2 == 1)
+    ) u_skid (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_data(stage_data[i]),
+      .in_valid(stage_valid[i]),
+      .in_ready(stage_ready[i]),
+      .out_data(stage_data[i+1]),
+      .out_valid(stage_valid[i+1]),
+      .out_ready(stage_ready[i+1])
+    );
   end
 
-  assign out_data = stage_data[EXTRA_STAGES];
-  assign out_valid = stage_valid[EXTRA_STAGES];
-  assign stage_ready[EXTRA_STAGES+1] = out_ready;
+  assign out_data = stage_data[ROUTE_STAGES+1];
+  assign out_valid = stage_valid[ROUTE_STAGES+1];
+  assign stage_ready[ROUTE_STAGES+1] = out_ready;
 
 endmodule

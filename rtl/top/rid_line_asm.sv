@@ -1,6 +1,6 @@
 module rid_line_asm #(
   parameter int LANES = 12,
-  parameter bit RX_STAGE = 1'b1
+  parameter bit HOP_STAGE = 1'b1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -26,18 +26,21 @@ module rid_line_asm #(
   output logic [3:0]          head_seq
 );
 
-  localparam int CHUNK_BITS = 32 * LANES + 38 + 16 + 16 + 4;
+  localparam int CHUNK_BITS = 32 * LANES + 38 + LANES + 1 + 16;
   localparam int ENTRY_BITS = 512 + 16 + 34 + 4;
 
-  logic [15:0]           mask_shift [5];
-  logic [15:0]           dr_first;
-  logic [15:0]           dr_second;
   logic [CHUNK_BITS-1:0] chunk_in;
+  logic [CHUNK_BITS-1:0] rx_chunk;
+  logic                  rx_valid;
+  logic                  rx_ready;
   logic [CHUNK_BITS-1:0] chunk;
   logic                  chunk_valid;
   logic                  chunk_ready;
   logic [32*LANES-1:0]   chunk_data;
   logic [37:0]           chunk_addr;
+  logic [LANES-1:0]      chunk_mask;
+  logic [3:0]            slot_copy [4];
+  logic [15:0]           mask_shift [5];
   logic [15:0]           first_strb;
   logic [15:0]           second_strb;
   logic                  chunk_empty;
@@ -72,55 +75,71 @@ module rid_line_asm #(
   logic [ENTRY_BITS-1:0] entry1;
   logic [1:0]            count;
 
-  // slots that the chunk fills, from the mask rotated like the data
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      mask_shift[0][j] = (j < LANES) ? dr_mask[j % LANES] : 1'b0;
-    end
-    for (int b = 0; b < 4; b++) begin
-      for (int k = 0; k < 16; k++) begin
-        mask_shift[b+1][k] = dr_addr[2+b] ? mask_shift[b][(k - (1 << b)) & 15] : mask_shift[b][k];
-      end
-    end
-    for (int k = 0; k < 16; k++) begin
-      dr_first[k] = mask_shift[4][k] & (k >= int'(dr_addr[5:2]));
-      dr_second[k] = mask_shift[4][k] & (k < int'(dr_addr[5:2]));
-    end
-  end
+  // receive register at the slice pins, and a second one in the south strip for the back row
+  // the slot comes in four copies, each steering a quarter of the rotator
+  assign chunk_in = {{4{dr_addr[5:2]}}, dr_last, dr_mask, dr_addr[39:2], dr_data};
 
-  assign chunk_in = {dr_last, ~|dr_mask, mask_shift[4][15], |dr_second, dr_second, dr_first, dr_addr[39:2], dr_data};
+  rid_skid #(
+    .WIDTH(CHUNK_BITS),
+    .INVERT(1'b0)
+  ) u_rx (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(chunk_in),
+    .in_valid(dr_valid),
+    .in_ready(dr_ready),
+    .out_data(rx_chunk),
+    .out_valid(rx_valid),
+    .out_ready(rx_ready)
+  );
 
-  // the back row gets a receive register, the front row is read from the slice's output registers
-  if (RX_STAGE) begin : g_rx
-    assign dr_ready = ~chunk_valid | chunk_ready;
-
-    always_ff @(posedge clk) begin
-      if (dr_ready) begin
-        chunk <= chunk_in;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        chunk_valid <= 1'b0;
-      end else if (dr_ready) begin
-        chunk_valid <= dr_valid;
-      end
-    end
-  end else begin : g_direct
-    assign dr_ready = chunk_ready;
-    assign chunk = chunk_in;
-    assign chunk_valid = dr_valid;
+  if (HOP_STAGE) begin : g_hop
+    rid_skid #(
+      .WIDTH(CHUNK_BITS),
+      .INVERT(1'b1)
+    ) u_hop (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_data(rx_chunk),
+      .in_valid(rx_valid),
+      .in_ready(rx_ready),
+      .out_data(chunk),
+      .out_valid(chunk_valid),
+      .out_ready(chunk_ready)
+    );
+  end else begin : g_near
+    assign chunk = rx_chunk;
+    assign chunk_valid = rx_valid;
+    assign rx_ready = chunk_ready;
   end
 
   assign chunk_data = chunk[32*LANES-1:0];
   assign chunk_addr = chunk[32*LANES+37:32*LANES];
-  assign first_strb = chunk[32*LANES+53:32*LANES+38];
-  assign second_strb = chunk[32*LANES+69:32*LANES+54];
-  assign spans = chunk[CHUNK_BITS-4];
-  assign completes = chunk[CHUNK_BITS-3];
-  assign chunk_empty = chunk[CHUNK_BITS-2];
-  assign chunk_last = chunk[CHUNK_BITS-1];
+  assign chunk_mask = chunk[32*LANES+38+LANES-1:32*LANES+38];
+  assign chunk_last = chunk[32*LANES+38+LANES];
+  for (genvar c = 0; c < 4; c++) begin : g_slot
+    assign slot_copy[c] = chunk[CHUNK_BITS-16+4*c +: 4];
+  end
+
+  // slots that the chunk fills, from the mask rotated like the data
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      mask_shift[0][j] = (j < LANES) ? chunk_mask[j % LANES] : 1'b0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        mask_shift[b+1][k] = slot_copy[k / 4][b] ? mask_shift[b][(k - (1 << b)) & 15] : mask_shift[b][k];
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      first_strb[k] = mask_shift[4][k] & (k >= int'(slot));
+      second_strb[k] = mask_shift[4][k] & (k < int'(slot));
+    end
+  end
+
+  assign spans = |second_strb;
+  assign completes = mask_shift[4][15];
+  assign chunk_empty = ~|chunk_mask;
 
   assign slot = chunk_addr[3:0];
   assign line = chunk_addr[37:4];
@@ -137,9 +156,9 @@ module rid_line_asm #(
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 16; k++) begin
         if (b == 0) begin
-          shift_word[b][k] = slot[b] ? lane_word[(k - 1) & 15] : lane_word[k];
+          shift_word[b][k] = slot_copy[k / 4][b] ? lane_word[(k - 1) & 15] : lane_word[k];
         end else begin
-          shift_word[b][k] = slot[b] ? shift_word[b-1][(k - (1 << b)) & 15] : shift_word[b-1][k];
+          shift_word[b][k] = slot_copy[k / 4][b] ? shift_word[b-1][(k - (1 << b)) & 15] : shift_word[b-1][k];
         end
       end
     end

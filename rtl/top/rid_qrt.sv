@@ -14,9 +14,9 @@ module rid_qrt (
   output logic          q_rsp_err,
   output logic [5:0]    qi_valid,
   input  logic [5:0]    qi_ready,
-  output logic [1:0]    qi_op,
-  output logic [31:0]   qi_arg,
-  output logic [7:0]    qi_tag,
+  output logic [6*2-1:0] qi_op,
+  output logic [6*32-1:0] qi_arg,
+  output logic [6*8-1:0] qi_tag,
   input  logic [5:0]    qo_valid,
   input  logic [6*8-1:0] qo_tag,
   input  logic [6*32-1:0] qo_data,
@@ -44,6 +44,14 @@ module rid_qrt (
   logic                dispatch;
   logic                answer;
   logic [5:0]          busy;
+  logic [5:0]          disp_valid;
+  logic [1:0]          disp_op;
+  logic [31:0]         disp_arg;
+  logic [7:0]          disp_tag;
+  logic [5:0]          rsp_valid;
+  logic [6*8-1:0]      rsp_tag;
+  logic [6*32-1:0]     rsp_data;
+  logic [5:0]          rsp_err;
   logic                head_busy;
   logic [31:0]         done_value;
 
@@ -104,7 +112,7 @@ module rid_qrt (
   // done and slices 6 and 7 are answered here
   assign head_top = (head_slice[2:1] == 2'b11) | (head_op == 2'd3);
   assign answer = ~head_empty & head_top & ~top_valid;
-  assign dispatch = ~head_empty & ~head_top & ~head_busy & ~|qi_valid;
+  assign dispatch = ~head_empty & ~head_top & ~head_busy;
 
   always_comb begin
     done_value = '0;
@@ -117,12 +125,12 @@ module rid_qrt (
     end
   end
 
-  // one request bus to all slices, one valid each
+  // one request bus to the slices' own request registers, one valid each
   always_ff @(posedge clk) begin
     if (dispatch) begin
-      qi_op <= head_op;
-      qi_arg <= head_arg;
-      qi_tag <= head_tag;
+      disp_op <= head_op;
+      disp_arg <= head_arg;
+      disp_tag <= head_tag;
     end
     if (answer) begin
       top_rsp <= {head_tag, done_value, head_slice[2:1] == 2'b11};
@@ -131,21 +139,16 @@ module rid_qrt (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      qi_valid <= '0;
+      disp_valid <= '0;
       busy <= '0;
       top_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 6; s++) begin
+        disp_valid[s] <= dispatch & (head_slice == 3'(s));
         if (dispatch & (head_slice == 3'(s))) begin
-          qi_valid[s] <= 1'b1;
           busy[s] <= 1'b1;
-        end else begin
-          if (qi_ready[s]) begin
-            qi_valid[s] <= 1'b0;
-          end
-          if (collect[s]) begin
-            busy[s] <= 1'b0;
-          end
+        end else if (collect[s]) begin
+          busy[s] <= 1'b0;
         end
       end
       if (answer) begin
@@ -156,11 +159,38 @@ module rid_qrt (
     end
   end
 
+  // request and response registers at each slice, with a route stage for the two far columns
+  for (genvar s = 0; s < 6; s++) begin : g_port
+    rid_qport #(
+      .ROUTE_STAGE(s < 4)
+    ) u_port (
+      .clk(clk),
+      .rst_n(rst_n),
+      .req_valid(disp_valid[s]),
+      .req_op(disp_op),
+      .req_arg(disp_arg),
+      .req_tag(disp_tag),
+      .rsp_valid(rsp_valid[s]),
+      .rsp_tag(rsp_tag[8*s +: 8]),
+      .rsp_data(rsp_data[32*s +: 32]),
+      .rsp_err(rsp_err[s]),
+      .qi_valid(qi_valid[s]),
+      .qi_ready(qi_ready[s]),
+      .qi_op(qi_op[2*s +: 2]),
+      .qi_arg(qi_arg[32*s +: 32]),
+      .qi_tag(qi_tag[8*s +: 8]),
+      .qo_valid(qo_valid[s]),
+      .qo_tag(qo_tag[8*s +: 8]),
+      .qo_data(qo_data[32*s +: 32]),
+      .qo_err(qo_err[s])
+    );
+  end
+
   // slice responses have no ready, so each waits in its own register
   always_ff @(posedge clk) begin
     for (int s = 0; s < 6; s++) begin
-      if (qo_valid[s]) begin
-        hold[s] <= {qo_tag[8*s +: 8], qo_data[32*s +: 32], qo_err[s]};
+      if (rsp_valid[s]) begin
+        hold[s] <= {rsp_tag[8*s +: 8], rsp_data[32*s +: 32], rsp_err[s]};
       end
     end
   end
@@ -169,7 +199,7 @@ module rid_qrt (
     if (!rst_n) begin
       hold_valid <= '0;
     end else begin
-      hold_valid <= (hold_valid & ~collect[5:0]) | qo_valid;
+      hold_valid <= (hold_valid & ~collect[5:0]) | rsp_valid;
     end
   end
 

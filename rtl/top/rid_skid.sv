@@ -1,5 +1,6 @@
 module rid_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit INVERT = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,7 +12,11 @@ module rid_skid #(
   input  logic             out_ready
 );
 
-  logic [WIDTH-1:0] spare_data;
+  localparam logic [WIDTH-1:0] MAIN_FLIP = {WIDTH{INVERT}};
+  localparam logic [WIDTH-1:0] SPARE_FLIP = {WIDTH{~INVERT}};
+
+  logic [WIDTH-1:0] spare_store;
+  logic [WIDTH-1:0] main_store;
   logic             spare_valid;
   logic [WIDTH-1:0] next_data;
   logic             in_take;
@@ -23,14 +28,18 @@ module rid_skid #(
   assign spare_valid_next = ~main_load & (spare_valid | in_take);
 
   // the spare register follows the input while it is empty
-  assign next_data = spare_valid ? spare_data : in_data;
+  assign next_data = spare_valid ? (spare_store ^ SPARE_FLIP) : in_data;
 
+  // the registers hold opposite polarities and INVERT alternates along a chain, because the
+  // kit's scan flops have only an inverted output and each bit would otherwise need an inverter
   always_ff @(posedge clk) begin
-    spare_data <= next_data;
+    spare_store <= next_data ^ SPARE_FLIP;
     if (main_load) begin
-      out_data <= next_data;
+      main_store <= next_data ^ MAIN_FLIP;
     end
   end
+
+  assign out_data = main_store ^ MAIN_FLIP;
 
   // control
   always_ff @(posedge clk) begin
