@@ -16,6 +16,9 @@ proc report::cells {} {
             set macro_area [expr {$macro_area + $area}]
             continue
         }
+        if {[string match FILLER* $name]} {
+            continue
+        }
         set cell_area [expr {$cell_area + $area}]
         if {[string match TAPCELL* $name]} {
             dict incr counts taps

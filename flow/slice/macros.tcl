@@ -54,9 +54,12 @@ set directory_right [expr {$core_left + $directory_width}]
 set banks [macros_of $block $bank_master]
 lassign [master_size $db $bank_master] bank_width bank_height
 set bank_gap 14.0
+# the banks of a pair stand apart by more than the spacing of their obstructions, since the site grid would otherwise
+# leave them a few nanometres apart
+set pair_gap 0.3
 set south_strip 10.0
 set pairs [expr {([llength $banks] + 1) / 2}]
-set row_width [expr {[llength $banks] * $bank_width + ($pairs - 1) * $bank_gap}]
+set row_width [expr {[llength $banks] * $bank_width + ($pairs - 1) * $bank_gap + [llength $banks] / 2 * $pair_gap}]
 set drain_x [dict get $pin_x drain]
 set drain_middle [expr {([lindex $drain_x 0] + [lindex $drain_x end]) / 2}]
 set row_left [expr {$drain_middle - $row_width / 2}]
@@ -70,7 +73,7 @@ set x $row_left
 foreach {even odd} $banks {
     set x [place_at $even $x $bank_y R0]
     if {$odd ne ""} {
-        set x [place_at $odd $x $bank_y MY]
+        set x [place_at $odd [expr {$x + $pair_gap}] $bank_y MY]
     }
     set x [expr {$x + $bank_gap}]
 }

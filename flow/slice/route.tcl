@@ -1,17 +1,23 @@
 source flow/common/platform.tcl
+set ::clock_tree_built 1
 load_design
+set_propagated_clock [all_clocks]
 
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_wire_rc -clock -layer M5
-set_global_routing_layer_adjustment M2-M5 0.25
-global_route -congestion_report_file $::env(CONGESTION_REPORT)
+read_guides $::env(GUIDES)
+source flow/slice/droute.tcl
+route_clean $::env(DRC_REPORT)
 
-estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin 5
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+check_antennas -report_file $::env(ANTENNA_REPORT)
+
+# fill after routing, since the filler cells carry the rails alone
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
-write_guides $::env(OUT_GUIDES)
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef [file rootname $::env(OUT_DB)].spef

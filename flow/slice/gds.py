@@ -1,0 +1,38 @@
+import re
+import sys
+
+import pya
+
+# the technology's reader options, with the LEF files given in full, because the .lyt would look for them
+# beside the DEF and a DEF read without the technology LEF loses its vias
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(design_def, options)
+design = layout.top_cell()
+
+for path in gds.split():
+    layout.read(path)
+
+# cells that the libraries brought in but the design does not place
+for index in list(layout.each_top_cell()):
+    if index != design.cell_index():
+        layout.delete_cell_rec(index)
+
+missing = []
+empty = re.compile(allow_empty)
+for cell in layout.each_cell():
+    if cell.cell_index() == design.cell_index() or cell.name.startswith("VIA"):
+        continue
+    if cell.is_empty() and not empty.fullmatch(cell.name):
+        missing.append(cell.name)
+if missing:
+    print("gds: no layout for " + " ".join(sorted(missing)))
+    sys.exit(1)
+
+layout.write(out)
+print("gds: wrote %s with %d cells" % (out, layout.cells()))

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this
+file. Slacks are those of func mode at SS, from the flow's reports on
+extracted wires after detailed routing and on estimates before it, or from
+sign-off where the stage says so. Hold is the worst of SS and FF. Figures on
+paths through the SRAMs rest on their typical-only views and are estimates.
+Overflow counts the gcell edges over the adjusted capacity after the last
+global route, and DRC the router's violations after its last call. Cell
+area leaves out fillers and SRAMs.
+
+.. table:: Runs
+
+   ================================ ========== ==================== ===== ========================== ====== ====== ============= ======== === ========
+   run                              date       commit               level stage reached              WNS ps TNS ps worst hold ps overflow DRC cell um2
+   ================================ ========== ==================== ===== ========================== ====== ====== ============= ======== === ========
+   001-slice-early-constraints      2026-12-25 0fa03f6              slice placement (early sign-off) n/a    n/a    n/a           n/a      n/a 10,841
+   002-slice-clock-tree             2026-12-25 0fa03f6 + flow edits slice detailed route             +2.0   0.0    +7.9          104      522 11,228
+   003-slice-route-congestion       2026-12-25 0fa03f6 + flow edits slice ECO                        +19.9  0.0    +8.7          123      0   11,061
+   004-slice-timing-signoff         2026-12-25 0fa03f6 + flow edits slice sign-off subset            +25.3  0.0    +8.6          123      0   10,980
+   004-slice-timing-signoff (ports) 2026-12-25 0fa03f6 + flow edits slice views                      +10.7  0.0    +7.6          105      0   11,205
+   005-slice-new-rtl-route          2026-12-25 6e8f6b3 + flow edits slice ECO                        +11.5  0.0    +5.2          48       58  n/a
+   ================================ ========== ==================== ===== ========================== ====== ====== ============= ======== === ========
