@@ -22,7 +22,7 @@ reading the plan and the interface.
                                                                                     error.
    DR-3   Two slices answer in one cycle, or ``q_rsp_ready`` stays low,    high     Response buffer in the router and a credit counter that drops     top bench ``test=query``
           and responses are lost.                                                   ``q_req_ready`` while the buffer could overflow.
-   DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,   ``tests/shift`` stagger bench at RTL; shift
+   DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,   ``tests/shift`` stagger bench at RTL (passes); shift
           ``scan_en``, so every group saw every ``clk`` pulse, and its              own reset synchronizer, test enables tied low.                    simulation on the final netlist (not run yet)
           flops in a group-0 chain clocked themselves.
    DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's     top bench ``test=reset``; slice bench
@@ -31,11 +31,11 @@ reading the plan and the interface.
    DR-6   With the write ports stalled, the stages behind the select       high     The select network stops when the free rows fall to the pipeline  slice bench ``test=bankfull``
           recurrence delivered 24 IDs after the banks filled, over rows 0           depth plus one, and ``str_ready`` follows the same rule.
           and 1.
-   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept    placed SS timing of the trial netlist (runs/)
+   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept    SS timing: slice routed +10.7 ps (run 004), top placed -20.3 ps (run 006)
           about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.
           derates.
-   DR-8   5,454 south pins at 0.19 um on M5 and M7 need about 524 um, more medium   M5 pins every third track (0.144 um) and M7 every third track     pin placement from the pin-order file, slot count
-          than the 508 um die.                                                      (0.192 um): about 6,170 places on 508 um.                         in the top floorplan run
+   DR-8   5,454 south pins at 0.19 um on M5 and M7 need about 524 um, more medium   M5 pins every third track (0.144 um) and M7 every third track     pin placement from the pin-order file: 7,189 places
+          than the 508 um die.                                                      (0.192 um): about 6,170 places on 508 um.                         for 5,454 pins
    DR-9   The group pulses follow ``scan_clk`` through a synchronizer and  high     Scan ports registered on ``scan_clk`` at the west edge and timed  shift-mode timing of the scan ports; shift
           move by 714 ps, so scan ports timed against them miss by up to            against ``scan_clk``.                                             simulation with the ``clk`` phase swept (not run
           2 ns.                                                                                                                                       yet)
