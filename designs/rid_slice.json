@@ -43,6 +43,7 @@
    "+test=bankfull",
    "+test=errors",
    "+test=reset",
+   "+test=modes",
    "+test=random +seed=1",
    "+test=random +seed=2"
   ]

@@ -216,9 +216,21 @@ module bochnia_rid_tb;
 
   event stepped;
 
+  // in capture mode every flop runs on scan_clk, so the bench steps on it
+  bit capture_steps;
+
   always @(negedge clk) begin
-    if (running) step();
-    ->stepped;
+    if (!capture_steps) begin
+      if (running) step();
+      ->stepped;
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    if (capture_steps) begin
+      if (running) step();
+      ->stepped;
+    end
   end
 
   task automatic step();
@@ -783,14 +795,52 @@ module bochnia_rid_tb;
     #(2 * scan_period_ns);
   endtask
 
+  task automatic capture_traffic(int cycles);
+    longint stop;
+    stream_gap_pct = 10;
+    query_gap_pct = 20;
+    set_ports(1);
+    wp_stall_pct = 30;
+    rsp_mode = 1;
+    rsp_stall_pct = 30;
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 20, 0, $urandom % 2);
+    stop = cycle + cycles;
+    while (cycle < stop) begin
+      for (int s = 0; s < STREAMS; s++)
+        if (stream_q[s].words.size() < 3)
+          push_job(s, 4'd1, ($urandom % 3) == 0, $urandom_range(6, 0), 3, $urandom % 2);
+      if (query_q.size() < 2 && ($urandom % 3) == 0) push_random_query();
+      wait_cycles(1);
+    end
+    stream_gap_pct = 0;
+    query_gap_pct = 0;
+    set_ports(0);
+    rsp_mode = 0;
+    settle();
+    for (int s = 0; s < STREAMS; s++) begin
+      push_query(s, OP_STATUS, 0);
+      push_query(s, OP_RANK, 0);
+      push_query(s, OP_SELECT, 0);
+    end
+    for (int i = 0; i < 30; i++) push_random_query();
+    check_done_all();
+  endtask
+
   task automatic run_modes();
     set_ports(0);
     for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 4, 0);
     settle();
 
+    // capture mode carries traffic on scan_clk alone
     stop_clocks();
     test_mode = 1'b1;
     scan_en = 1'b0;
+    capture_steps = 1'b1;
+    #(scan_period_ns);
+    scan_on = 1'b1;
+    capture_traffic(1500);
+    stop_clocks();
+    capture_steps = 1'b0;
     #(scan_period_ns);
     scan_on = 1'b1;
     scan_phase(20, 1'b0);
@@ -877,6 +927,7 @@ module bochnia_rid_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+    capture_steps = 1'b0;
     clk_on = 1'b1;
     scan_on = 1'b0;
     foreach (str_valid[s]) begin

@@ -70,7 +70,7 @@ module rid_slice_tb;
     clock_on = 1'b1;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      if (clock_on || clk) clk = ~clk;
     end
   end
 
@@ -320,11 +320,16 @@ module rid_slice_tb;
   // job and query makers
 
   task automatic push_job(bit [3:0] opcode, bit dir_en, int count, int kind, int density = 500);
-    word_t cfg;
-    bit [31:0] base_row;
     bit [39:0] out_addr;
     out_addr = {$urandom, $urandom};
     if (($urandom % 4) == 0) out_addr[39:20] = '1;
+    push_job_at(opcode, dir_en, count, kind, out_addr, density);
+  endtask
+
+  task automatic push_job_at(bit [3:0] opcode, bit dir_en, int count, int kind, bit [39:0] out_addr,
+                             int density = 500);
+    word_t cfg;
+    bit [31:0] base_row;
     base_row = (($urandom % 4) == 0) ? 32'hffff_ffff - $urandom_range(4000, 0) : $urandom;
     cfg = config_word(opcode, dir_en, count[23:0], base_row, out_addr, {16{$urandom}});
     stream_q.push_back(cfg);
@@ -408,6 +413,18 @@ module rid_slice_tb;
     push_query(OP_DONE, $urandom);
   endtask
 
+  // first and last page of every step-th superblock, and the set bits at their edges
+  task automatic queries_across_dir(int step);
+    rid_dir d;
+    d = model.dirs[model.dirs.size() - 1];
+    for (int p = 0; p < d.pages; p += 8 * step) begin
+      push_query(OP_RANK, p);
+      if (p + 7 < d.pages) push_query(OP_RANK, p + 7);
+      if (d.prefix[p] < d.total()) push_query(OP_SELECT, d.prefix[p]);
+      if (d.prefix[p] > 0) push_query(OP_SELECT, d.prefix[p] - 1);
+    end
+  endtask
+
   // waiting
 
   task automatic wait_cycles(int n);
@@ -467,7 +484,7 @@ module rid_slice_tb;
   endtask
 
   task automatic run_query();
-    int sizes[$] = '{1, 7, 8, 9, 0, 17, 100, 2048, 33};
+    int sizes[$] = '{1, 7, 8, 9, 0, 17, 100, 2048, 1500, 33, 513, 1030};
     drain_mode = 0;
     push_query(OP_RANK, 0);
     push_query(OP_RANK, 3);
@@ -482,6 +499,7 @@ module rid_slice_tb;
       push_job(4'd1, 1'b1, sizes[i], kind);
       settle();
       queries_over_dir((sizes[i] >= 100) ? 40 : 10);
+      if (sizes[i] > 64) queries_across_dir(4);
       wait_queries();
     end
     $display("FIGURE rank_latency_cycles %0d", rank_latency_max);
@@ -607,6 +625,42 @@ module rid_slice_tb;
       queries_over_dir(3);
       wait_queries();
     end
+
+    // resets inside a directory job and around its swap
+    for (int r = 0; r < 10; r++) begin
+      int offsets[$] = '{0, 1, 2, 3, 4, 6, 9, 40};
+      int dirs_before;
+      drain_mode = 1;
+      push_job(4'd1, 1'b1, 30, 1);
+      settle();
+      dirs_before = model.dirs.size();
+      push_job(4'd1, 1'b1, (r < 2) ? 150 : 20, 1);
+      if (r % 3 == 2) push_job(4'd1, 1'b1, 10, 1);
+      if (r % 2 == 1) for (int i = 0; i < 20; i++) push_random_query();
+      if (r < 2) begin
+        while (model.cur == null || model.cur.words_taken < 50 * (r + 1)) @(stepped);
+      end else begin
+        while (model.dirs.size() == dirs_before) @(stepped);
+        wait_cycles(offsets[r - 2]);
+      end
+      clear_bench();
+      rst_req = 1'b0;
+      wait_cycles(3);
+      push_query(OP_RANK, 0);
+      push_query(OP_SELECT, 0);
+      push_query(OP_STATUS, 0);
+      push_query(OP_RANK, 1);
+      push_query(OP_SELECT, 1);
+      wait_cycles(1);
+      rst_req = 1'b1;
+      offer_check = 1;
+      wait_queries();
+      push_job(4'd1, 1'b1, 5 + r, 0);
+      settle();
+      queries_over_dir(3);
+      wait_queries();
+    end
+
     push_job(4'd1, 1'b0, 2, 0);
     wait_cycles(2);
     slice_reset(4);
@@ -618,13 +672,9 @@ module rid_slice_tb;
     wait_queries();
   endtask
 
-  task automatic run_random();
+  task automatic random_traffic(int cycles);
     longint stop;
-    stream_gap_pct = 10;
-    query_gap_pct = 20;
-    drain_mode = 1;
-    drain_stall_pct = 20;
-    stop = cycle + 5000;
+    stop = cycle + cycles;
     while (cycle < stop) begin
       if (stream_q.size() < 4) begin
         int kind;
@@ -642,8 +692,85 @@ module rid_slice_tb;
       end
       @(stepped);
     end
+  endtask
+
+  task automatic run_random();
+    stream_gap_pct = 10;
+    query_gap_pct = 20;
+    drain_mode = 1;
+    drain_stall_pct = 20;
+    random_traffic(5000);
     drain_mode = 1;
     settle();
+  endtask
+
+  // modes change only while the clock is stopped, between a falling and a rising edge
+  task automatic set_mode(bit test, bit shift);
+    clock_on = 1'b0;
+    #(2.25 * period_ns);
+    test_mode = test;
+    scan_en = shift;
+    #(2.0 * period_ns);
+    clock_on = 1'b1;
+    @(stepped);
+  endtask
+
+  // capture mode keeps clk at the flops, so the slice must work as in func mode
+  task automatic run_modes();
+    drain_mode = 1;
+    drain_stall_pct = 20;
+    push_job(4'd1, 1'b1, 40, 0);
+    push_job(4'd1, 1'b0, 20, 6);
+    settle();
+    queries_over_dir(5);
+    wait_queries();
+
+    // rows left in the banks across the mode change
+    drain_mode = 2;
+    push_job(4'd1, 1'b0, 3, 0);
+    push_job(4'd1, 1'b1, 9, 5);
+    wait_stream_empty();
+    wait_cycles(40);
+    set_mode(1'b1, 1'b0);
+    drain_mode = 1;
+    settle();
+    queries_over_dir(10);
+    wait_queries();
+
+    // capture traffic
+    stream_gap_pct = 10;
+    query_gap_pct = 20;
+    random_traffic(3000);
+    drain_mode = 0;
+    stream_gap_pct = 0;
+    query_gap_pct = 0;
+    settle();
+    push_job(4'd1, 1'b1, 600, 1);
+    push_job_at(4'd1, 1'b0, 8, 0, 40'hff_ffff_ff00);
+    settle();
+    queries_over_dir(20);
+    queries_across_dir(8);
+    wait_queries();
+    push_job(4'd1, 1'b0, 30, 0);
+    wait_cycles(12);
+    slice_reset(4);
+    offer_check = 1;
+    push_query(OP_RANK, 0);
+    push_query(OP_STATUS, 0);
+    push_job(4'd1, 1'b1, 12, 6);
+    settle();
+    queries_over_dir(5);
+    wait_queries();
+
+    // back to func, with the directory built in capture mode
+    set_mode(1'b0, 1'b0);
+    queries_over_dir(10);
+    wait_queries();
+    push_job(4'd1, 1'b1, 20, 0);
+    push_job(4'd1, 1'b0, 10, 6);
+    settle();
+    queries_over_dir(5);
+    wait_queries();
   endtask
 
   // end of run
@@ -713,7 +840,7 @@ module rid_slice_tb;
     end
     void'($urandom(seed));
     model = new(LANES);
-    watchdog = 40000;
+    watchdog = (test_name == "query") ? 80000 : 40000;
 
     running = 1'b1;
     wait_cycles(6);
@@ -730,6 +857,7 @@ module rid_slice_tb;
       "errors": run_errors();
       "reset": run_reset();
       "random": run_random();
+      "modes": run_modes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

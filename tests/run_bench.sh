@@ -73,7 +73,7 @@ total() {
 
 bench_seconds=0
 if build slice rid_slice_tb tb/rid_slice_tb.sv; then
-  for test in workload sparse query backtoback swap bankfull errors reset; do
+  for test in workload sparse query backtoback swap bankfull errors reset modes; do
     run slice rid_slice_tb "+test=$test"
   done
   run slice rid_slice_tb +test=random +seed=1
