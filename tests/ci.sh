@@ -33,7 +33,7 @@ step() {
 step lock 120 signoff lock
 step slice_function 2400 signoff run signoff/rid_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_slice_function
 step top_function 2400 signoff run signoff/bochnia_rid.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step stagger 600 sh tests/shift/run.sh
+step benches 1200 sh tests/run_bench.sh
 step four_state 600 sh tools/four_state.sh
 
 # flow at full size, as far as each level goes
@@ -50,6 +50,10 @@ step top_targets 600 make check-top
 
 # equivalence of the last netlist with the RTL
 step slice_equivalence 3600 make eq-slice
+step top_equivalence 3600 make eq-top
+
+# the checks above, each on a bad input
+step check_negatives 1200 make check-negative
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -238,7 +238,15 @@ module rid_qrt (
 
   always_ff @(posedge clk) begin
     if (rsp_pop) begin
-      {q_rsp_tag, q_rsp_data, q_rsp_err} <= rsp_head;
+      {q_rsp_tag, q_rsp_data} <= rsp_head[40:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_rsp_err <= 1'b0;
+    end else if (rsp_pop) begin
+      q_rsp_err <= rsp_head[0];
     end
   end
 
