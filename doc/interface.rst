@@ -335,4 +335,5 @@ moved it there. Chains 0 to 5 are the top's, and chains ``6+6s`` to
 ``11+6s`` are those of slice ``s``, whose ports ``scan_in[j]`` and
 ``scan_out[j]`` carry chain ``6+6s+j``. Each chain lies in one group. The
 scan flops have only an inverted output, so a chain of odd length inverts
-the bits it carries. The SRAMs are idle while ``scan_en`` is high.
+the bits it carries. The SRAMs are idle while ``test_mode`` and ``scan_en`` are both
+high.
