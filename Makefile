@@ -135,6 +135,7 @@ $(SLICE_DIR)/eco.stamp: $(SLICE_DIR)/route.stamp FORCE
 $(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.stamp $(SLICE_DIR)/route.odb
 	DESIGN_DB=$(SLICE_DIR)/route.odb OUT_DB=$@ OUT_DEF=$(SLICE_DIR)/eco.def \
 		DRC_REPORT=$(SLICE_DIR)/eco.drc.rpt ANTENNA_REPORT=$(SLICE_DIR)/eco.antenna.rpt ROUTE_DRC_REPORT=$(SLICE_DIR)/route.drc.rpt \
+		ROUTE_ANTENNA_REPORT=$(SLICE_DIR)/route.antenna.rpt \
 		$(call layout,flow/slice/eco.tcl,$(SLICE_DIR)/eco.log)
 
 final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds

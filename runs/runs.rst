@@ -21,4 +21,8 @@ area leaves out fillers and SRAMs.
    004-slice-timing-signoff         2026-12-25 0fa03f6 + flow edits slice sign-off subset            +25.3  0.0    +8.6          123      0   10,980
    004-slice-timing-signoff (ports) 2026-12-25 0fa03f6 + flow edits slice views                      +10.7  0.0    +7.6          105      0   11,205
    005-slice-new-rtl-route          2026-12-25 6e8f6b3 + flow edits slice ECO                        +11.5  0.0    +5.2          48       58  n/a
+   006-slice-bank-pin-access        2026-12-25 d832ee9 + flow edits slice sign-off subset            +21.4  0.0    +7.3          77       0   10,925
+   007-top-boundary-fences          2026-12-25 19df4c7 + flow edits top   placement                  -15.3  -161.9 +6.3          n/a      n/a 28,614
+   008-top-clock-tree               2026-12-25 19df4c7 + flow edits top   clock tree                 -1.5   -9.4   -124.5        n/a      n/a 29,512
+   009-top-global-route             2026-12-25 19df4c7 + flow edits top   global route               -275.5 -695k  -181.3        274,847  n/a 32,407
    ================================ ========== ==================== ===== ========================== ====== ====== ============= ======== === ========

@@ -79,6 +79,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $drc_nets]} {
 } else {
     puts "eco: nothing to repair"
     file copy -force $::env(ROUTE_DRC_REPORT) $::env(DRC_REPORT)
+    file copy -force $::env(ROUTE_ANTENNA_REPORT) $::env(ANTENNA_REPORT)
 }
 
 write_db $::env(OUT_DB)

@@ -61,6 +61,23 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source flow/slice/pdn.tcl
 
+# no M5 over the bank pin columns
+# a via from M5 onto a bank pin has an M4 pad of 46 nm on a pin of 24 nm. On the 52 pins that share their track
+# with one of the macro's own supply stripes, which begin 24 nm past the pin, the pad ends 13 to 23 nm from the
+# stripe, so these pins are reached along M4 alone. The column ends at the macro's M4 obstruction, 0.1 um inside.
+# The blockages come after the grid, since the grid would cut its straps around them.
+set pin_column [expr {round(0.1 * $dbu)}]
+set m5 [[$db getTech] findLayer M5]
+foreach bank $banks {
+    set box [$bank getBBox]
+    if {[$bank getOrient] eq "MY"} {
+        set column_left [expr {[$box xMax] - $pin_column}]
+    } else {
+        set column_left [$box xMin]
+    }
+    odb::dbObstruction_create $block $m5 $column_left [$box yMin] [expr {$column_left + $pin_column}] [$box yMax]
+}
+
 # scan flops
 scan::swap_flops -enable scan_en
 
