@@ -80,6 +80,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $drc_nets]} {
     puts "eco: nothing to repair"
     file copy -force $::env(ROUTE_DRC_REPORT) $::env(DRC_REPORT)
     file copy -force $::env(ROUTE_ANTENNA_REPORT) $::env(ANTENNA_REPORT)
+
+    # a copy keeps the source's time, which would date the reports before this stage's input
+    file mtime $::env(DRC_REPORT) [clock seconds]
+    file mtime $::env(ANTENNA_REPORT) [clock seconds]
 }
 
 write_db $::env(OUT_DB)

@@ -8,6 +8,9 @@ foreach tie {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
     repair_tie_fanout -separation 0 $tie
 }
 
+# boundary register fences
+source flow/top/regions.tcl
+
 # first placement, for the chain order
 set density $::env(PLACE_DENSITY)
 global_placement -density $density -skip_routability
@@ -17,6 +20,7 @@ top_scan_stitch 6 $::env(SCAN_REPORT)
 
 # timing-driven placement and repair
 global_placement -incremental -timing_driven -density $density
+remove_top_fences
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports

@@ -1,8 +1,26 @@
 source flow/common/platform.tcl
 source flow/common/report.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 load_design
+if {$stage ne "place"} {
+    set_propagated_clock [all_clocks]
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+switch $stage {
+    place - cts {
+        estimate_parasitics -placement
+    }
+    groute {
+        estimate_parasitics -global_routing
+    }
+    default {
+        read_spef [file rootname $::env(DESIGN_DB)].spef
+    }
+}
 
 # channels and the strip
 set block [ord::get_db_block]
@@ -40,12 +58,35 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+
+# hold buffers by area, against the share that the requirements allow
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        set master [$inst getMaster]
+        set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+        incr hold_count
+    }
 }
 
 with_output_to_variable text {
     report::summary $::env(MODE)
+    if {$stage ne "place"} {
+        puts [format "hold buffers %d, %.1f um2, %.2f%% of cell area" $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+        report_clock_skew -digits 1
+        report_clock_latency -digits 1
+    }
+    if {[llength [sta::scenes]] > 1} {
+        foreach corner {slow fast} {
+            puts "corner $corner"
+            report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
+            report_checks -path_delay min -scenes $corner -group_path_count 3 -format end -digits 1
+        }
+    }
 }
 set channel [open $::env(REPORT) w]
 puts $channel [format "channels: between columns %.3f to %.3f um, between rows %.3f to %.3f um, south strip %.3f um" \

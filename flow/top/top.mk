@@ -1,9 +1,10 @@
-.PHONY: synth-top floorplan-top place-top report-top-place
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top $(foreach stage,$(TOP_STAGES),report-top-$(stage))
 
 # top
 TOP := bochnia_rid
 TOP_DIR := build/$(TOP)
 TOP_MODES := func capture shift
+TOP_STAGES := place cts groute route
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/cells/*.sv)) rtl/slice/rid_slice.sv
 TOP_SDC := constraints/$(TOP).sdc $(foreach mode,$(TOP_MODES),constraints/$(TOP).$(mode).sdc)
 TOP_FLOW_SDC := constraints/$(TOP).func.sdc
@@ -17,7 +18,8 @@ TOP_LAYOUT_LIBS = $(call ss_libs,$(LAYOUT_VTS)) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SETTINGS = $(PLATFORM_DIR) $(TECH_LEF) $(SC_LEFS) $(TOP_LAYOUT_LIBS) density=$(TOP_PLACE_DENSITY) utilization=$(TOP_ROW_UTILIZATION)
 TOP_FLOW_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl
 TOP_PLACE_DENSITY ?= 0.72
-TOP_ROW_UTILIZATION ?= 0.65
+# the channels keep room for the boundary fences and repeaters, so the strip is sized for rows at 53%
+TOP_ROW_UTILIZATION ?= 0.53
 TOP_LAYOUT_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
 	MACRO_LEFS="$(TOP_SLICE_LEF)" LIB_FILES="$(TOP_LAYOUT_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROW_UTILIZATION=$(TOP_ROW_UTILIZATION)
@@ -44,19 +46,58 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 place-top: $(TOP_DIR)/place.odb report-top-place
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/floorplan.stamp FORCE
-	$(call stamp,$< $(TOP_FLOW_SCRIPTS) flow/top/place.tcl flow/top/scan.tcl tools/tools.mk,$(TOP_LAYOUT_SETTINGS))
+	$(call stamp,$< $(TOP_FLOW_SCRIPTS) flow/top/place.tcl flow/top/regions.tcl flow/top/scan.tcl tools/tools.mk,$(TOP_LAYOUT_SETTINGS))
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp $(TOP_DIR)/floorplan.odb
 	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/place.def \
 		OUT_NETLIST=$(TOP_DIR)/place.v SCAN_REPORT=$(TOP_DIR)/scan_chains.rpt \
 		$(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log)
 
-# timing of the placed top in every mode
-report-top-place: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/place.$(mode).rpt)
+# clock tree and repair, with hold repaired at the fast corner too
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(call ss_libs,$(LAYOUT_VTS))) $(TOP_SLICE_LIB:_SS.lib=_FF.lib)
+TOP_TIMED_ENV = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 
-$(TOP_DIR)/place_report.stamp: $(TOP_DIR)/place.stamp FORCE
-	$(call stamp,$< flow/common/report.tcl flow/top/report.tcl $(TOP_SDC),)
+cts-top: $(TOP_DIR)/cts.odb report-top-cts
 
-$(TOP_DIR)/place.%.rpt: $(TOP_DIR)/place_report.stamp $(TOP_DIR)/place.odb
-	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/place.odb FLOW_SDC=constraints/$(TOP).$*.sdc MODE=$* REPORT=$@ \
-		$(call layout,flow/top/report.tcl,$(TOP_DIR)/place.$*.log)
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
+	$(call stamp,$< flow/top/cts.tcl flow/top/cts_repair.tcl,$(TOP_FAST_LIBS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
+	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/place.odb OUT_DB=$(TOP_DIR)/cts_tree.odb \
+		$(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts_tree.log)
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/cts_tree.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/cts.def OUT_NETLIST=$(TOP_DIR)/cts.v \
+		$(call layout,flow/top/cts_repair.tcl,$(TOP_DIR)/cts.log)
+
+# global route, judged before the detailed route is started
+groute-top: $(TOP_DIR)/groute.odb report-top-groute
+
+$(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.stamp FORCE
+	$(call stamp,$< flow/top/groute.tcl,)
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp $(TOP_DIR)/cts.odb
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/groute.def OUT_GUIDES=$(TOP_DIR)/groute.guide \
+		CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt $(call layout,flow/top/groute.tcl,$(TOP_DIR)/groute.log)
+
+route-top: $(TOP_DIR)/route.odb report-top-route
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.stamp FORCE
+	$(call stamp,$< flow/top/route.tcl flow/slice/droute.tcl,)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(TOP_DIR)/groute.odb
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/groute.odb GUIDES=$(TOP_DIR)/groute.guide OUT_DB=$@ OUT_DEF=$(TOP_DIR)/route.def \
+		DRC_REPORT=$(TOP_DIR)/route_drc.rpt ANTENNA_REPORT=$(TOP_DIR)/antenna.rpt \
+		$(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+
+# timing of each stage in every mode
+define top_stage_reports
+report-top-$(1): $$(foreach mode,$$(TOP_MODES),$$(TOP_DIR)/$(1).$$(mode).rpt)
+
+$$(TOP_DIR)/$(1)_report.stamp: $$(TOP_DIR)/$(1).stamp FORCE
+	$$(call stamp,$$< flow/common/report.tcl flow/top/report.tcl $$(TOP_SDC),)
+
+$$(TOP_DIR)/$(1).%.rpt: $$(TOP_DIR)/$(1)_report.stamp $$(TOP_DIR)/$(1).odb
+	$$(if $$(filter place,$(1)),$$(TOP_LAYOUT_ENV),$$(TOP_TIMED_ENV)) DESIGN_DB=$$(TOP_DIR)/$(1).odb \
+		FLOW_SDC=constraints/$$(TOP).$$*.sdc MODE=$$* STAGE=$(1) REPORT=$$@ \
+		$$(call layout,flow/top/report.tcl,$$(TOP_DIR)/$(1).$$*.log)
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_reports,$(stage))))
