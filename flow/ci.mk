@@ -9,8 +9,9 @@ ci-slice:
 	$(MAKE) final-slice views-slice
 	$(MAKE) gate-slice
 
+# the top stops at global route until it routes without overflow
 ci-top: ci-slice
-	$(MAKE) place-top
+	$(MAKE) place-top cts-top groute-top
 	$(MAKE) gate-top
 
 # every level from RTL to its last layout, then the sign-off command and the own checks
@@ -22,6 +23,6 @@ signoff-slice:
 	$(MAKE) check-slice gate-slice shares-slice eq-slice
 
 signoff-top: signoff-slice
-	$(MAKE) place-top
+	$(MAKE) place-top cts-top groute-top
 	signoff run signoff/bochnia_rid.toml -j $(THREADS) --out build/signoff/bochnia_rid
 	$(MAKE) check-top gate-top shares-top eq-top
