@@ -25,4 +25,6 @@ area leaves out fillers and SRAMs.
    007-top-boundary-fences          2026-12-25 19df4c7 + flow edits top   placement                  -15.3  -161.9 +6.3          n/a      n/a 28,614
    008-top-clock-tree               2026-12-25 19df4c7 + flow edits top   clock tree                 -1.5   -9.4   -124.5        n/a      n/a 29,512
    009-top-global-route             2026-12-25 19df4c7 + flow edits top   global route               -275.5 -695k  -181.3        274,847  n/a 32,407
+   010-function-mutants             2026-12-25 19df4c7              both  function checks            n/a    n/a    n/a           n/a      n/a n/a
+   011-slice-signoff                2026-12-25 875e076              slice whole sign-off             +21.4  0.0    +7.3          77       26  10,925
    ================================ ========== ==================== ===== ========================== ====== ====== ============= ======== === ========
