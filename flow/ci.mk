@@ -6,7 +6,7 @@ ci:
 
 # each level as far as its flow goes, then the gate on its reports
 ci-slice:
-	$(MAKE) final-slice views-slice
+	$(MAKE) eco-slice final-slice views-slice
 	$(MAKE) gate-slice
 
 # the top stops at global route until it routes without overflow
@@ -18,7 +18,7 @@ ci-top: ci-slice
 signoff: signoff-top
 
 signoff-slice:
-	$(MAKE) final-slice views-slice
+	$(MAKE) eco-slice final-slice views-slice
 	signoff run signoff/rid_slice.toml -j $(THREADS) --out build/signoff/rid_slice
 	$(MAKE) check-slice gate-slice shares-slice eq-slice
 
