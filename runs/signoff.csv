@@ -1,0 +1,14 @@
+name,figure,value
+rid_slice,bench_cycles,4221
+rid_slice,bench_lane_fill_pct,99.92
+rid_slice,bench_rank_latency_cycles,5
+rid_slice,bench_word_rate_pct,100
+rid_slice,cell_area_um2,10924.9
+rid_slice,core_area_um2,23104.9
+rid_slice,die_area_um2,23779.7
+rid_slice,hold_slack_ns,0.007274
+rid_slice,period_ns,0.714
+rid_slice,power_mw,111.714
+rid_slice,setup_slack_ns,0.021416
+rid_slice,synth_cells,58329
+rid_slice,wire_length_um,537846
