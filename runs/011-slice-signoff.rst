@@ -51,3 +51,14 @@ in ``signoff/pending``.
 ``record`` found no ``runs/signoff.csv``. The main figures were then written
 by a shorter run with ``--record`` (``build/signoff/slice_record``), and the
 file is committed.
+
+Rebuild in a clean clone
+------------------------
+
+The same commit built from an empty ``build/`` in a clean clone, as CI
+builds it, did not give the same layout. Synthesis matched byte for byte
+and every stage's input stamp matched, but placement differed (67,907
+components against 68,398), and the routed slice read +12.2 ps setup and
++5.6 ps hold in the flow's reports, with no router violation. The cause is
+not found yet. Until it is, the figures of this run belong to the layout in
+the working build and not to every rebuild.
