@@ -12,19 +12,19 @@ Hand-off views
 
 .. table:: Views
 
-   ================================ =================================================== ===================
-   view                             file in ``build/``                                  made by
-   ================================ =================================================== ===================
-   slice GDS                        ``rid_slice/final.gds``                             ``make final-slice``
-   slice abstract                   ``rid_slice/abstract/rid_slice.lef``                ``make views-slice``
-   slice timing, SS, TT and FF      ``rid_slice/abstract/rid_slice_{SS,TT,FF}.lib``     ``make views-slice``
-   slice netlist and parasitics     ``rid_slice/final.v``, ``rid_slice/final.spef``     ``make final-slice``
-   top pin order                    ``bochnia_rid/bochnia_rid.pins``                    ``make floorplan-top``
-   top bump list                    ``bochnia_rid/bochnia_rid.bumps``                   ``make floorplan-top``
-   top placed database              ``bochnia_rid/place.odb``, ``place.def``            ``make place-top``
-   constraints by mode              ``constraints/bochnia_rid.{func,capture,shift}.sdc`` committed
-   sign-off configurations          ``signoff/rid_slice.toml``, ``signoff/bochnia_rid.toml`` committed
-   ================================ =================================================== ===================
+   ============================ ======================================================== ======================
+   view                         file in ``build/`` or the repository                     made by
+   ============================ ======================================================== ======================
+   slice GDS                    ``rid_slice/final.gds``                                  ``make final-slice``
+   slice abstract               ``rid_slice/abstract/rid_slice.lef``                     ``make views-slice``
+   slice timing, SS, TT and FF  ``rid_slice/abstract/rid_slice_{SS,TT,FF}.lib``          ``make views-slice``
+   slice netlist and parasitics ``rid_slice/final.v``, ``rid_slice/final.spef``          ``make final-slice``
+   top pin order                ``bochnia_rid/bochnia_rid.pins``                         ``make floorplan-top``
+   top bump list                ``bochnia_rid/bochnia_rid.bumps``                        ``make floorplan-top``
+   top placed database          ``bochnia_rid/place.odb``, ``place.def``                 ``make place-top``
+   constraints by mode          ``constraints/bochnia_rid.{func,capture,shift}.sdc``     committed
+   sign-off configurations      ``signoff/rid_slice.toml``, ``signoff/bochnia_rid.toml`` committed
+   ============================ ======================================================== ======================
 
 The top's GDS, abstract and timing model are not built yet, because the top
 is not routed. Each slice timing view is written in a session of its own

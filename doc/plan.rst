@@ -18,12 +18,12 @@ Levels
 
 .. table:: Levels
 
-   ======= ============== ============== ============================= ==========================
-   level   module         instances      sign-off configuration        cell limit (specification)
-   ======= ============== ============== ============================= ==========================
-   top     ``bochnia_rid`` 1             ``signoff/bochnia_rid.toml``  120,000 own cells
-   slice   ``rid_slice``  6, all R0      ``signoff/rid_slice.toml``    80,000
-   ======= ============== ============== ============================= ==========================
+   ======= ================ ============== ============================= ==========================
+   level   module           instances      sign-off configuration        cell limit (specification)
+   ======= ================ ============== ============================= ==========================
+   top     ``bochnia_rid``  1              ``signoff/bochnia_rid.toml``  120,000 own cells
+   slice   ``rid_slice``    6, all R0      ``signoff/rid_slice.toml``    80,000
+   ======= ================ ============== ============================= ==========================
 
 The sizing parameter ``LANES`` (``L``) is the number of row IDs a slice
 emits a cycle. It may be any even value from 6 to 14, and a slice has
@@ -326,12 +326,13 @@ these counts at SS:
    slice                         6          44,386
    slice                         10         53,730
    slice                         12         58,084
-   top's own logic               12         115,861
+   top's own logic, first        12         115,861
+   top, boundaries registered    12         134,290
    ============================= ========== ==========
 
 About a quarter of each count is the inverter that follows each register,
 because every kit flop with a scan twin has only an inverted output and the
-registers keep the RTL's polarity. ``L`` = 12 gives about 460,000 cells for
+registers keep the RTL's polarity. ``L`` = 12 gives about 480,000 cells for
 the block. No value of ``L`` reaches 300,000: ``L`` = 6 would still give
 about 370,000, with 30 SRAMs instead of the 48 that the requirements place.
 ``L`` is therefore kept at 12, which keeps the 48 macros and the 64 IDs a
