@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below names its failing
 case, its severity, the fix now in the plan or the reason for none, and the
 test or run that covers it. A second set of cases (R2) was found later by
-reading the plan and the interface.
+reading the plan and the interface, and a third (R3) by a review of the
+change from a full write-port switch to ports that serve fixed groups of
+slices, worked on a cycle model of the plan.
 
 .. table:: Findings
 
@@ -51,4 +53,18 @@ reading the plan and the interface.
    R2-3   An earlier job's line to address X waits on a stalled port while medium   ``DONE`` query: per-slice count of jobs whose lines have all      top bench ``test=query``
           a later job's line to X is taken on another, and memory ends              been accepted, in job order. Writes to one address are unordered
           with the earlier IDs, with no way for the host to know.                   until the earlier job is counted.
+   R3-1   Slices 0 to 3 run sparse jobs of 36 IDs at slot 10 with 4 and 5  high     Each port's priority moves to the slice after the one it         top bench runs of the write-port cases (listed in
+          idle. Priorities that rotate with the cycle count line up on              granted, a slice with a full line queue is served first, and the ``signoff/bochnia_rid.toml``)
+          slice 0 for ``wp0`` and ``wp1``, so stream 0 runs at 67% while            inner ports prefer the middle column.
+          ``wp2`` idles.
+   R3-2   Six dense slices. ``wp2`` takes slice 5's last line, and ``wp3`` medium   The inner ports serve an outer column's slice only when it has a top bench ``test=workload`` (``port_fill_pct``)
+          then idles every fourth cycle, so the port fill is 93.75%.                full queue or the middle column has no line.
+   R3-3   ``wp0`` is stalled for ever with only slice 0 active. ``wp0``    medium   A port picks only while its spare is empty, and a grant lasts    top bench run with one port stalled for the whole
+          picks slice 0 each cycle, so ``wp1`` never may and slice 0                one cycle.                                                       run
+          stops.
+   R3-4   Slices 0 to 3 dense with 4 and 5 idle ask for 48 IDs a cycle of  medium   None in the design, because the benches' workloads use all six   ``doc/plan.rst``, table of write capacity by group
+          three ports that carry 48, and partial lines at job ends push             slices. The caps by group of slices are stated in the plan and
+          the need higher. At ``L`` = 14 they ask for 56.                           the interface.
+   R3-5   The bench figures' workloads were not defined in the plan, so a  medium   Measurement section in the plan.                                 ``doc/plan.rst``, Measurement
+          reviewer could not tell which cases they cover.
    ====== ================================================================ ======== ================================================================ ===================================================

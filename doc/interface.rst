@@ -264,11 +264,15 @@ holds one. Slots whose strobe is 0 carry no defined value. A line leaves when
 it is full, when the job's next ID belongs to another line, or after the
 job's last chunk. Each ID is written exactly once.
 
-Lines from any slice may leave on any port, and writes are posted. The order
+Lines of slices 0 and 1 leave on ``wp0`` or ``wp1``, those of slices 2 and 3
+on ``wp1`` or ``wp2``, and those of slices 4 and 5 on ``wp2`` or ``wp3``.
+Writes are posted. The order
 in which lines reach memory is free, also between lines of one job. Two jobs
 that write the same address, from one slice or from two, are unordered until
 the earlier one is counted done by the ``DONE`` query. With every port ready,
-the four ports together carry 64 IDs a cycle.
+the four ports together carry 64 IDs a cycle. Slices 0 to 3, or 2 to 5,
+share three ports (48 IDs a cycle), and one column's two slices share two
+(32 IDs a cycle).
 
 Top queries
 ~~~~~~~~~~~

@@ -139,8 +139,8 @@ Top
    ====================== ================ =================================================
    ``u_inpipe0`` to ``5`` ``rid_inpipe``   skid stage at the pins and full-rate stages to
                                            each slice
-   ``u_drain``            ``rid_drain``    line assembler for each slice, round-robin switch
-                                           onto four write ports, done count per slice
+   ``u_drain``            ``rid_drain``    line assembler for each slice, switch onto four
+                                           write ports, done count per slice
    ``u_qrt``              ``rid_qrt``      query router, response buffer, credit counter,
                                            ``DONE`` answers
    ``u_stagger``          ``rid_stagger``  shift pulse generator on the raw ``clk``
@@ -149,10 +149,58 @@ Top
 
 Each line assembler packs a slice's chunks into 64-byte lines of 16 IDs with
 a strobe for each. A line leaves when it is full, when the next ID lies in
-another line, or on ``dr_last``. The switch puts lines from any slice on any
-free write port, round-robin among the slices. The four ports carry 64 IDs a
-cycle and six slices can make up to ``6L`` = 72, so the ports are the limit
-of a dense workload, and the slices' banks absorb the difference.
+another line, or on ``dr_last``. The switch gives each write port the lines
+of a fixed set of slices, so that no line bus runs across the whole span of
+the write-port pins:
+
+.. table:: Slices served by each write port
+
+   ========= ============== ===========================================
+   port      slices         place of the pins (x, from the west)
+   ========= ============== ===========================================
+   ``wp0``   0 and 1        168 to 230 um
+   ``wp1``   0 to 3         230 to 292 um
+   ``wp2``   2 to 5         292 to 354 um
+   ``wp3``   4 and 5        354 to 416 um
+   ========= ============== ===========================================
+
+A port picks a slice only while its spare register is empty, so the line it
+is granted is taken in the next cycle, and a grant lasts that one cycle. A
+port that the fabric stalls therefore never holds a slice's line away from
+the slice's other port. Each cycle the outer ports pick first and the inner
+ports then pick side by side from what is left. Where both inner ports pick
+the same middle slice, the one whose turn it is to yield takes its next
+choice, and the turn alternates every cycle. A port serves first the slices
+whose two-line queue is full, because their assemblers have stopped, an
+inner port then prefers the middle column, and within each class the
+slices take turns from the one after the slice the port last granted. A
+full queue takes a new line in the cycle that its head leaves, so one slice
+can keep a port busy every cycle.
+
+With every slice dense (``6L`` = 72 IDs a cycle) each port always has a line
+to take, so the four ports carry their 64 IDs a cycle, and the slices' banks
+absorb the difference. Fewer ports reach some groups of slices, which caps
+what such a group can write while the others are idle:
+
+.. table:: Write capacity by group of slices
+
+   =================== ============= ========================= ====================
+   slices              ports         capacity (IDs a cycle)    dense demand at L=12
+   =================== ============= ========================= ====================
+   one column          2             32                        24
+   0 to 3, or 2 to 5   3             48                        48
+   all six             4             64                        72
+   =================== ============= ========================= ====================
+
+Slices 0 to 3 (or 2 to 5) running dense while the other column is idle have
+no spare capacity, and lines that leave part-filled at job ends take some
+of it, so each such slice then writes slightly below ``L`` IDs a cycle. At
+``L`` = 14 the same group would ask for 56, over its 48. The benches'
+workloads run all six slices and stay within these caps.
+
+A switch from every slice to every port was tried first. Its six 566-bit
+line buses ran along the strip into the 248 um of write-port pins, and global
+routing overflowed there by up to 232% (run 009).
 
 The query router steers each request by its slice number and merges the
 responses into one port through a response buffer. A credit counter drops
@@ -310,6 +358,30 @@ limit is shared out: the top may drop 1.6% (11.2 mV) at any node, slice pins
 included, and a slice 0.8% (5.6 mV) below its pins (DR-10). Both hold for the
 dense workload and for random-fill shift. SRAM power for IR is 2.0 mW for an
 active 128x64, 2.8 mW for an active 256x128 and 0.02 mW for an idle one.
+
+Measurement
+-----------
+
+The benches measure the throughput figures over a window that starts once
+the pipelines are full and ends before the streams run dry. Random words of
+the dense workload have each bit set with probability one half. Words of the
+sparse runs hold at most 4 set bits, and one in five is empty, so a slice
+never needs more than one cycle for a word.
+
+.. table:: Bench figures
+
+   ========================= ======================================================== =========
+   figure                    bench, run and formula                                   bound
+   ========================= ======================================================== =========
+   ``lane_fill_pct``         slice, dense workload, IDs / (L x cycles) x 100          98 or more
+   ``word_rate_pct``         slice, sparse run, words taken / cycles x 100            98 or more
+   ``rank_latency_cycles``   slice, worst rank query from request to response         5 at most
+   ``port_fill_pct``         top, dense workload on all six streams, write-port IDs   95 or more
+                             / (min(64, 6L) x cycles) x 100
+   ``word_rate_pct``         top, sparse run on all six streams                       98 or more
+   ========================= ======================================================== =========
+
+The sign-off configurations name the run behind each figure.
 
 Sizes
 -----

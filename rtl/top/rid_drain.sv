@@ -19,6 +19,7 @@ module rid_drain #(
 );
 
   logic [5:0]       line_avail;
+  logic [5:0]       line_urgent;
   logic [5:0]       launch;
   logic [5:0]       launch_done;
   logic [6*512-1:0] head_data;
@@ -55,6 +56,7 @@ module rid_drain #(
       .alloc_marker(alloc_marker),
       .alloc_last(alloc_last),
       .line_avail(line_avail[s]),
+      .line_urgent(line_urgent[s]),
       .launch(launch[s]),
       .launch_done(launch_done[s]),
       .head_data(head_data[512*s +: 512]),
@@ -87,6 +89,7 @@ module rid_drain #(
     .clk(clk),
     .rst_n(core_rst_n),
     .line_avail(line_avail),
+    .line_urgent(line_urgent),
     .launch(launch),
     .launch_done(launch_done),
     .head_data(head_data),

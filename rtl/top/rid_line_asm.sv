@@ -18,6 +18,7 @@ module rid_line_asm #(
   output logic                alloc_marker,
   output logic                alloc_last,
   output logic                line_avail,
+  output logic                line_urgent,
   input  logic                launch,
   input  logic                launch_done,
   output logic [511:0]        head_data,
@@ -269,6 +270,9 @@ module rid_line_asm #(
 
   // the second entry may be granted only when the head leaves in this cycle
   assign line_avail = launch ? ((count == 2'd2) & launch_done) : (count != 2'd0);
+
+  // a full queue stops the assembler, so the switch serves it first
+  assign line_urgent = (count == 2'd2) & ~launch;
 
   assign head_data = entry0[511:0];
   assign head_strb = entry0[527:512];

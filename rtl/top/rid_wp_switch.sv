@@ -2,6 +2,7 @@ module rid_wp_switch (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [5:0]      line_avail,
+  input  logic [5:0]      line_urgent,
   output logic [5:0]      launch,
   output logic [5:0]      launch_done,
   input  logic [6*512-1:0] head_data,
@@ -18,64 +19,114 @@ module rid_wp_switch (
   output logic [15:0]     accept_seq
 );
 
-  logic [5:0] priority_first;
+  // slices that each port takes lines from
+  // the outer ports serve their own column and the inner ports share the middle column, so no line bus
+  // runs the whole width of the write-port pins
+  localparam logic [5:0] REACH [4] = '{6'b000011, 6'b001111, 6'b111100, 6'b110000};
+  localparam logic [5:0] MIDDLE = 6'b001100;
+
+  logic [5:0] first [4];
+  logic       inner_order;
   logic [5:0] select [4];
   logic [5:0] grant [4];
   logic [3:0] taken;
-  logic [3:0] free;
-  logic [2:0] ahead [6];
-  logic [2:0] port_rank [4];
 
-  // a launch completes when the port's spare is empty, else it stays for another cycle
+  // the first requesting slice at or after the priority slice
+  function automatic logic [5:0] pick_first(input logic [5:0] request, input logic [5:0] priority_slice);
+    logic [5:0] pick;
+    for (int s = 0; s < 6; s++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < 6; j++) begin
+        for (int r = 0; r < 6; r++) begin
+          if ((j - r + 6) % 6 < (s - r + 6) % 6) begin
+            blocked = blocked | (request[j] & priority_slice[r]);
+          end
+        end
+      end
+      pick[s] = request[s] & ~blocked;
+    end
+    return pick;
+  endfunction
+
+  // slices with a full queue first, then for an inner port the middle column, then the rest
+  function automatic logic [5:0] pick_port(input logic [5:0] request, input logic [5:0] urgent,
+                                           input logic inner, input logic [5:0] priority_slice);
+    logic [5:0] chosen;
+    if (|(request & urgent)) begin
+      chosen = request & urgent;
+    end else if (inner && |(request & MIDDLE)) begin
+      chosen = request & MIDDLE;
+    end else begin
+      chosen = request;
+    end
+    return pick_first(chosen, priority_slice);
+  endfunction
+
+  // a grant holds for one cycle only, so a stalled port never keeps a slice's line from the other port
   always_comb begin
     launch = '0;
     launch_done = '0;
     for (int p = 0; p < 4; p++) begin
-      free[p] = ~|select[p] | taken[p];
       launch = launch | select[p];
       launch_done = launch_done | (select[p] & {6{taken[p]}});
     end
   end
 
-  // the n-th requesting slice from priority_first goes to the n-th free port
+  // outer ports pick first, then the inner ports from what is left
+  // a port picks only while its spare is empty, because then the line it is granted is taken in the next cycle
+  // the inner ports pick side by side, and where both pick one middle slice the port that yields this cycle
+  // takes its pick without that slice, which keeps the grant two picks deep
   always_comb begin
-    logic [2:0] prank;
-    for (int s = 0; s < 6; s++) begin
-      ahead[s] = '0;
-      for (int j = 0; j < 6; j++) begin
-        logic earlier;
-        earlier = 1'b0;
-        for (int r = 0; r < 6; r++) begin
-          if ((j - r + 6) % 6 < (s - r + 6) % 6) begin
-            earlier = earlier | priority_first[r];
-          end
-        end
-        ahead[s] = ahead[s] + {2'd0, line_avail[j] & earlier};
+    logic [5:0] claimed;
+    logic [5:0] request [4];
+    logic [5:0] alone [4];
+    logic [5:0] without_2 [4];
+    logic [5:0] without_3 [4];
+    logic [3:2] collide;
+    request[0] = line_avail & REACH[0] & {6{taken[0]}};
+    request[3] = line_avail & REACH[3] & {6{taken[3]}};
+    grant[0] = pick_port(request[0], line_urgent, 1'b0, first[0]);
+    grant[3] = pick_port(request[3], line_urgent, 1'b0, first[3]);
+    claimed = grant[0] | grant[3];
+    for (int p = 1; p < 3; p++) begin
+      request[p] = line_avail & REACH[p] & ~claimed & {6{taken[p]}};
+      alone[p] = pick_port(request[p], line_urgent, 1'b1, first[p]);
+      without_2[p] = pick_port(request[p] & ~6'b000100, line_urgent, 1'b1, first[p]);
+      without_3[p] = pick_port(request[p] & ~6'b001000, line_urgent, 1'b1, first[p]);
+    end
+    collide = alone[1][3:2] & alone[2][3:2];
+    grant[1] = alone[1];
+    grant[2] = alone[2];
+    if (inner_order) begin
+      if (collide[2]) begin
+        grant[1] = without_2[1];
+      end else if (collide[3]) begin
+        grant[1] = without_3[1];
       end
-    end
-    prank = '0;
-    for (int p = 0; p < 4; p++) begin
-      port_rank[p] = prank;
-      prank = prank + {2'd0, free[p]};
-    end
-    for (int p = 0; p < 4; p++) begin
-      for (int s = 0; s < 6; s++) begin
-        grant[p][s] = free[p] & line_avail[s] & (ahead[s] == port_rank[p]);
+    end else begin
+      if (collide[2]) begin
+        grant[2] = without_2[2];
+      end else if (collide[3]) begin
+        grant[2] = without_3[2];
       end
     end
   end
 
+  // each port's priority moves to the slice after the one it granted
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_first <= 6'd1;
+      inner_order <= 1'b0;
       for (int p = 0; p < 4; p++) begin
+        first[p] <= 6'd1;
         select[p] <= '0;
       end
     end else begin
-      priority_first <= {priority_first[4:0], priority_first[5]};
+      inner_order <= ~inner_order;
       for (int p = 0; p < 4; p++) begin
-        if (free[p]) begin
-          select[p] <= grant[p];
+        select[p] <= grant[p];
+        if (|grant[p]) begin
+          first[p] <= {grant[p][4:0], grant[p][5]};
         end
       end
     end
@@ -96,7 +147,7 @@ module rid_wp_switch (
       line_seq = '0;
       line_slice = '0;
       for (int s = 0; s < 6; s++) begin
-        if (select[p][s]) begin
+        if (REACH[p][s] && select[p][s]) begin
           line_data = line_data | head_data[512*s +: 512];
           line_strb = line_strb | head_strb[16*s +: 16];
           line_addr = line_addr | head_addr[34*s +: 34];
