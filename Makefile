@@ -3,6 +3,8 @@ THREADS ?= 4
 include tools/tools.mk
 -include flow/top/top.mk
 -include flow/checks/checks.mk
+-include flow/checks/shift.mk
+-include flow/checks/own.mk
 -include flow/pictures.mk
 -include flow/ci.mk
 
