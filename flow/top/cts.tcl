@@ -4,18 +4,92 @@ load_design
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
-# group clock trees
-# the tree builder reads each slice's insertion delay from its view, so the slices' clock pins are reached that
-# much ahead of the top's registers. The group muxes are kept whole, because the shift constraints name their
-# output pins.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# clock cluster
+# the placement keeps the group muxes and the stagger generator in a fence beside the clock pins
+set cluster {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(gmux[0-2]|stagger)\.} [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend cluster [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    }
+}
+set xs [lmap point $cluster { lindex $point 0 }]
+set ys [lmap point $cluster { lindex $point 1 }]
+puts [format "cts: %d cells of the group muxes and the stagger generator within x %.1f to %.1f, y %.1f to %.1f um" \
+    [llength $cluster] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+
+# raw clock
+# the raw clk feeds only the muxes and the stagger generator, so its small tree is built without the groups'
+# insertion delay and the stagger flops stay as early as the gates that they enable
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm clk] getNet] getName]] -no_insertion_delay \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 20 -max_slew 45 -no_gate_clones
+
+# group trees
+# each group gets its own tree behind its mux. The tree builder reads each slice's insertion delay from its view,
+# so a slice's clock pin is reached that much ahead of the top's registers in group 0.
+set group_nets {}
+for {set group 0} {$group < 3} {incr group} {
+    set mux_out [[$block findInst u_gmux$group.u_nand_out] findITerm Y]
+    lappend group_nets [[$mux_out getNet] getName]
+}
+clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -max_skew 30 -max_slew 45 -no_gate_clones
+
+# group balance
+# delay buffers right behind the faster muxes bring every group's slice clock pins to the latest group's arrival,
+# which holds for clk, scan_clk and the shift pulses alike
+set_propagated_clock [all_clocks]
+proc group_arrival {group} {
+    set latest 0.0
+    foreach slice [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
+        set arrival [get_property [get_pins u_slice$slice/clk] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
+}
+proc balance_groups {} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    estimate_parasitics -placement
+    set arrivals {}
+    for {set group 0} {$group < 3} {incr group} {
+        lappend arrivals [group_arrival $group]
+    }
+    set target [tcl::mathfunc::max {*}$arrivals]
+    puts [format "cts: group arrivals at the slice clock pins %.1f %.1f %.1f ps" {*}$arrivals]
+    for {set group 0} {$group < 3} {incr group} {
+        set mux_out [[$block findInst u_gmux$group.u_nand_out] findITerm Y]
+        set added 0
+        while {$target - [group_arrival $group] > 6.0} {
+            if {$added == 60} { error "cts: group $group still early after 60 buffers" }
+            lassign [[$mux_out getInst] getLocation] x y
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [[$mux_out getNet] getName] \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name group${group}_delay -net_name group${group}_delay
+            incr added
+            estimate_parasitics -placement
+        }
+        puts [format "cts: group %d arrival %.1f ps after %d delay buffers" $group [group_arrival $group] $added]
+    }
+    detailed_placement
+}
+balance_groups
+
+# scan clock
+# the scan port registers are balanced against the groups behind the muxes, so that capture and shift paths
+# between them and the chains see no more skew than the groups themselves
+clock_tree_synthesis -clk_nets [list [[[$block findBTerm scan_clk] getNet] getName]] \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     -max_skew 30 -max_slew 45 -no_gate_clones
 
 # stagger synchronizer
 # its first stage samples scan_clk as data, bounded at half a clk cycle from the pin, so it is taken back off the
 # scan_clk tree to the port's own net
-set block [ord::get_db_block]
 set scan_clock_net [[$block findBTerm scan_clk] getNet]
 foreach inst [$block getInsts] {
     if {![string match u_stagger.u_scan_sync.meta* [$inst getName]]} continue
@@ -27,5 +101,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# the scan_clk tree moves the group arrivals a little, so the balance is made again
+balance_groups
+report_clock_latency -digits 1
 
 write_db $::env(OUT_DB)

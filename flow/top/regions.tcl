@@ -210,7 +210,7 @@ dict for {index box} $slice_boxes {
 # pin skids, write ports and the query port's own registers at their pins
 dict for {index box} $slice_boxes {
     lassign [port_span "^str${index}_"] low high
-    make_fence pins$index [fenced "^u_inpipe$index\\.g_stage\\\[0\\\]\\."] $low $high $core_south up
+    dict set pin_boxes $index [make_fence pins$index [fenced "^u_inpipe$index\\.g_stage\\\[0\\\]\\."] $low $high $core_south up]
 }
 for {set port 0} {$port < 4} {incr port} {
     lassign [port_span "^wp${port}_"] low high
@@ -219,3 +219,17 @@ for {set port 0} {$port < 4} {incr port} {
 lassign [port_span "^q_"] low high
 make_fence query_pins [fenced "^u_qrt\\.(q_|u_rsp_fifo\\.|req_fields|req_valid)"] $low \
     [expr {double([$core xMax]) / $micron}] $core_south up
+
+# clock cluster beside the clock pins
+# the group muxes and the stagger generator with its gates sit together, so clk and scan_clk reach the three
+# muxes at one time and the stagger flops stay next to the clock gates that they enable
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(stagger|gmux[0-2])\.} [$inst getName]]} {
+        lappend clock_cells $inst
+    }
+}
+set clock_cells [fence_members $clock_cells 3]
+make_fence clocks $clock_cells [expr {double([$core xMin]) / $micron}] \
+    [expr {double([$core xMin]) / $micron + 12.0}] [expr {[lindex [dict get $pin_boxes 0] 3] + 1.08}] up
+
