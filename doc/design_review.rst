@@ -59,9 +59,11 @@ slices, worked on a cycle model of the plan.
           ``wp2`` idles.
    R3-2   Six dense slices. ``wp2`` takes slice 5's last line, and ``wp3`` medium   The inner ports serve an outer column's slice only when it has a top bench ``test=workload`` (``port_fill_pct``)
           then idles every fourth cycle, so the port fill is 93.75%.                full queue or the middle column has no line.
-   R3-3   ``wp0`` is stalled for ever with only slice 0 active. ``wp0``    medium   A port picks only while its spare is empty, and a grant lasts    top bench run with one port stalled for the whole
-          picks slice 0 each cycle, so ``wp1`` never may and slice 0                one cycle.                                                       run
-          stops.
+   R3-3   ``wp0`` is stalled for ever with only slice 0 active. ``wp0``    medium   A port picks only while its spare is empty, and a grant lasts    top bench ``test=portdown`` (a port stalled for a
+          picks slice 0 each cycle, so ``wp1`` never may and slice 0                one cycle, so a stalled port holds at most two lines. A slice    long time, then released)
+          stops.                                                                    whose oldest line waits in it still stops once 16 of its lines
+                                                                                    are outstanding, because the DONE count retires lines in order.
+                                                                                    The interface states both.
    R3-4   Slices 0 to 3 dense with 4 and 5 idle ask for 48 IDs a cycle of  medium   None in the design, because the benches' workloads use all six   ``doc/plan.rst``, table of write capacity by group
           three ports that carry 48, and partial lines at job ends push             slices. The caps by group of slices are stated in the plan and
           the need higher. At ``L`` = 14 they ask for 56.                           the interface.

@@ -166,11 +166,12 @@ the write-port pins:
 
 A port picks a slice only while its spare register is empty, so the line it
 is granted is taken in the next cycle, and a grant lasts that one cycle. A
-port that the fabric stalls therefore never holds a slice's line away from
-the slice's other port. Each cycle the outer ports pick first and the inner
+port that the fabric stalls therefore holds no more than the two lines in
+its registers, and the slices' other lines leave on their other port. Each cycle the outer ports pick first and the inner
 ports then pick side by side from what is left. Where both inner ports pick
 the same middle slice, the one whose turn it is to yield takes its next
-choice, and the turn alternates every cycle. A port serves first the slices
+choice, unless it has none and the other port has one, and the turn
+alternates every cycle. A port serves first the slices
 whose two-line queue is full, because their assemblers have stopped, an
 inner port then prefers the middle column, and within each class the
 slices take turns from the one after the slice the port last granted. A

@@ -75,8 +75,9 @@ module rid_wp_switch (
 
   // outer ports pick first, then the inner ports from what is left
   // a port picks only while its spare is empty, because then the line it is granted is taken in the next cycle
-  // the inner ports pick side by side, and where both pick one middle slice the port that yields this cycle
-  // takes its pick without that slice, which keeps the grant two picks deep
+  // the inner ports pick side by side, and where both pick one middle slice the port whose turn it is yields
+  // and takes its pick without that slice, unless it has none left and the other port has, which keeps both
+  // ports busy and the grant two picks deep
   always_comb begin
     logic [5:0] claimed;
     logic [5:0] request [4];
@@ -84,6 +85,8 @@ module rid_wp_switch (
     logic [5:0] without_2 [4];
     logic [5:0] without_3 [4];
     logic [3:2] collide;
+    logic [5:0] yield_1;
+    logic [5:0] yield_2;
     request[0] = line_avail & REACH[0] & {6{taken[0]}};
     request[3] = line_avail & REACH[3] & {6{taken[3]}};
     grant[0] = pick_port(request[0], line_urgent, 1'b0, first[0]);
@@ -96,19 +99,15 @@ module rid_wp_switch (
       without_3[p] = pick_port(request[p] & ~6'b001000, line_urgent, 1'b1, first[p]);
     end
     collide = alone[1][3:2] & alone[2][3:2];
+    yield_1 = collide[2] ? without_2[1] : without_3[1];
+    yield_2 = collide[2] ? without_2[2] : without_3[2];
     grant[1] = alone[1];
     grant[2] = alone[2];
-    if (inner_order) begin
-      if (collide[2]) begin
-        grant[1] = without_2[1];
-      end else if (collide[3]) begin
-        grant[1] = without_3[1];
-      end
-    end else begin
-      if (collide[2]) begin
-        grant[2] = without_2[2];
-      end else if (collide[3]) begin
-        grant[2] = without_3[2];
+    if (|collide) begin
+      if ((inner_order && |yield_1) || (!inner_order && !(|yield_2))) begin
+        grant[1] = yield_1;
+      end else begin
+        grant[2] = yield_2;
       end
     end
   end
