@@ -277,9 +277,11 @@ share three ports (48 IDs a cycle), and one column's two slices share two
 A port keeps ``wpN_valid`` high with its line until ``wpN_ready`` takes it,
 and holds at most one more line behind it. While a port is stalled it is
 given no further line, and the slices that it serves send their lines on
-their other port. A slice has at most 16 lines that are not yet accepted, so
-a slice whose oldest line waits in a stalled port stops taking stream words
-once 15 more of its lines have left. No line is lost, and every line held is
+their other port. A slice has at most 16 entries outstanding in its done
+count, one for each line not yet accepted and one for each job without IDs
+that ends behind such a line. A slice whose oldest line waits in a stalled
+port therefore stops taking stream words once 15 more entries, lines or
+jobs without IDs, have been made. No line is lost, and every line held is
 written once the port takes it.
 
 Top queries

@@ -1,5 +1,7 @@
 include = "signoff/bochnia_rid.limits.toml"
 design = "designs/bochnia_rid.json"
+# the top has about 190,000 cells after layout, and its checks take longer than the default time-outs
+patience = 3
 
 [files]
 synth = "build/bochnia_rid/synth.v"
@@ -76,3 +78,13 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+[[extra_bench]]
+top = "bochnia_rid_tb"
+files = ["tb/model/rid_model_pkg.sv", "tb/bochnia_rid_tb.sv"]
+plusargs = ["+test=portdown +port=0", "+test=portdown +port=1 +seed=14", "+test=fourslice", "+test=middle", "+test=frontrow"]
+
+[[coverage.exclude]]
+module = "rid_rdir"
+text = ["end else if (op == 2'd3) begin"]
+reason = "the query router answers operation 3 (DONE) itself and never passes it to a slice"

@@ -13,6 +13,8 @@ module bochnia_rid_tb;
   localparam int PORT_IDS = (6 * LANES < 64) ? 6 * LANES : 64;
   localparam int RESET_CYCLES = 12;
   localparam int RESET_REACH = 9;
+  localparam int STALL_CYCLES = 3000;
+  localparam real WORD_RATE_MIN = 98.0;
 
   logic clk;
   logic scan_clk;
@@ -183,6 +185,10 @@ module bochnia_rid_tb;
   longint window_start;
   longint window_end;
   longint window_ids;
+
+  // lines of one middle slice running alone, by inner port and edge parity
+  int alone_slice;
+  int alone_lines[PORTS][2];
 
   task automatic fail(string text);
     errors++;
@@ -385,8 +391,9 @@ module bochnia_rid_tb;
           data = wp_data[p];
           if (corrupt == 1) data[31:0] = data[31:0] + 1;
           if ($isunknown({wp_addr[p], wp_strb[p]})) fail($sformatf("wp%0d line with unknown address or strobes", p));
-          text = model.write_line(wp_addr[p], wp_strb[p], data, t);
+          text = model.write_line(wp_addr[p], wp_strb[p], data, t, p);
           if (text != "") fail($sformatf("wp%0d: %s", p, text));
+          else if (model.last_slice == alone_slice) alone_lines[p][t % 2]++;
           if (t >= window_start && t < window_end) window_ids += $countones(wp_strb[p]);
         end else begin
           wp_hold[p] = 1'b1;
@@ -541,6 +548,7 @@ module bochnia_rid_tb;
       0: return rid_words::random_bits(500);
       1: return (($urandom % 5) == 0) ? word_t'(0) : rid_words::sparse(4);
       2: return word_t'(0);
+      4: return rid_words::exact(LANES);
       default: begin
         case ($urandom % 6)
           0: return rid_words::random_bits(500);
@@ -897,6 +905,220 @@ module bochnia_rid_tb;
     settle();
   endtask
 
+  // one port stalls for a long time under traffic on all six streams, then is released
+  // a slice whose oldest line is held in the port makes 15 more entries, lines or jobs without IDs, and then stops
+  // the other slices go on
+  task automatic run_portdown();
+    int down;
+    longint stall_start;
+    longint stall_end;
+    longint quiet_start;
+    longint release_edge;
+    longint last_take[STREAMS];
+    int unsigned done_quiet[STREAMS];
+    int unsigned done_end[STREAMS];
+    down = 0;
+    if ($value$plusargs("port=%d", down)) begin
+    end
+    set_ports(0);
+    stall_start = cycle + 300;
+    stall_end = stall_start + STALL_CYCLES;
+    quiet_start = stall_end - 1000;
+    window_start = stall_start + 200;
+    window_end = stall_end;
+    // long jobs without directories keep every stream at its full word rate unless a port slows it
+    while (cycle < stall_end) begin
+      if (cycle == stall_start) wp_mode[down] = 2;
+      if (cycle == quiet_start) foreach (done_quiet[s]) done_quiet[s] = model.slices[s].done_count;
+      for (int s = 0; s < STREAMS; s++)
+        if (stream_q[s].words.size() < 3)
+          push_job(s, 4'd1, 1'b0, (($urandom % 10) == 0) ? 0 : $urandom_range(300, 100), 1, $urandom % 2);
+      if (query_q.size() < 2 && ($urandom % 4) == 0) push_random_query();
+      wait_cycles(1);
+    end
+    if (!wp_hold[down]) fail($sformatf("wp%0d held no line at the end of its stall", down));
+    foreach (last_take[s]) begin
+      last_take[s] = model.slices[s].last_take_edge;
+      done_end[s] = model.slices[s].done_count;
+    end
+    wp_mode[down] = 0;
+    release_edge = cycle + 1;
+    settle();
+
+    // served slices
+    for (int s = 0; s < STREAMS; s++) begin
+      int first;
+      int left;
+      int beyond;
+      int late;
+      int quiet_lines;
+      int no_ids;
+      int entries;
+      int next_line;
+      bit held[int];
+      rid_line made[$];
+      rid_job jobs[$];
+      if (!PORT_SLICES[down][s]) continue;
+      // the held line is taken at the release edge and the one behind it at the next
+      made = model.made[s].items;
+      first = -1;
+      foreach (made[i]) begin
+        rid_line l;
+        l = made[i];
+        if (l.port == down && (l.accept_edge == release_edge || l.accept_edge == release_edge + 1)) begin
+          held[l.index] = 1'b1;
+          if (first < 0) first = l.index;
+        end
+      end
+      if (first < 0) begin
+        quiet_lines = 0;
+        foreach (made[i])
+          if (made[i].accept_edge >= quiet_start && made[i].accept_edge < release_edge) quiet_lines++;
+        $display("slice %0d: no line held in wp%0d, %0d lines and %0d jobs done in the last 1000 cycles of the stall",
+                 s, down, quiet_lines, done_end[s] - done_quiet[s]);
+        if (quiet_lines == 0 || done_end[s] == done_quiet[s] || last_take[s] < quiet_start)
+          fail($sformatf("slice %0d has no line in stalled wp%0d but stopped: %0d lines, %0d jobs done, last word at %0d",
+                         s, down, quiet_lines, done_end[s] - done_quiet[s], last_take[s]));
+        continue;
+      end
+      late = 0;
+      foreach (made[i])
+        if (i < first && !held.exists(i) && made[i].accept_edge >= release_edge) late++;
+
+      // the pins do not show when a job without IDs takes its entry, and a taken one may still wait behind a full window
+      // so the entries behind the held line are walked in job order, and exactly the first 15 must be made
+      left = 0;
+      beyond = 0;
+      no_ids = 0;
+      entries = 0;
+      next_line = first + 1;
+      jobs = model.slices[s].jobs;
+      foreach (jobs[j]) begin
+        rid_job job;
+        job = jobs[j];
+        if (job.dropped || job.seq < made[first].job.seq) continue;
+        if (job.seq > made[first].job.seq && job.ids.size() == 0) begin
+          if (entries < 15 && job.end_edge <= last_take[s]) no_ids++;
+          entries++;
+        end
+        while (next_line < made.size() && made[next_line].job == job) begin
+          bit gone;
+          gone = held.exists(next_line) || made[next_line].accept_edge < release_edge;
+          if (entries < 15 && gone) left++;
+          else if (entries >= 15 && gone) beyond++;
+          entries++;
+          next_line++;
+        end
+      end
+      $display("slice %0d: %0d lines held in wp%0d, %0d more left and %0d jobs without IDs ended behind them during the stall, last word at %0d",
+               s, held.size(), down, left + beyond, no_ids, last_take[s]);
+      if (late != 0)
+        fail($sformatf("slice %0d: %0d lines older than its line held in wp%0d were not written during the stall", s,
+                       late, down));
+      if (left + no_ids != 15)
+        fail($sformatf("slice %0d: %0d lines left and %0d jobs without IDs ended among the 15 entries behind its line held in wp%0d",
+                       s, left, no_ids, down));
+      if (beyond != 0)
+        fail($sformatf("slice %0d: %0d lines past its 16-entry limit left while its oldest waited in wp%0d", s, beyond,
+                       down));
+      if (last_take[s] >= quiet_start)
+        fail($sformatf("slice %0d still took stream words at edge %0d, with its oldest line held in wp%0d", s,
+                       last_take[s], down));
+    end
+
+    // slices the port does not serve keep their word rate
+    begin
+      real worst;
+      worst = 100.0;
+      for (int s = 0; s < STREAMS; s++) begin
+        real rate;
+        if (PORT_SLICES[down][s]) continue;
+        rate = 100.0 * window_words[s] / (window_end - window_start);
+        $display("stream %0d word rate %0.2f %% while wp%0d stalls", s, rate, down);
+        if (rate < WORD_RATE_MIN)
+          fail($sformatf("stream %0d word rate %0.2f %% while wp%0d stalls, under %0.0f %%", s, rate, down,
+                         WORD_RATE_MIN));
+        if (rate < worst) worst = rate;
+      end
+      $display("FIGURE stall_word_rate_pct %0.2f", worst);
+    end
+  endtask
+
+  // slices 0 to 3 share three ports, and a job of 36 IDs from slot 10 makes three lines from four words
+  task automatic run_fourslice();
+    real worst;
+    set_ports(0);
+    for (int s = 0; s < 4; s++)
+      for (int j = 0; j < 300; j++) begin
+        bit [39:0] addr;
+        addr = {$urandom, $urandom};
+        addr[5:0] = 6'd40;
+        push_job(s, 4'd1, 1'b0, 3, 4, 0, addr);
+      end
+    window_start = cycle + 150;
+    window_end = cycle + 1050;
+    while (cycle < window_end) wait_cycles(1);
+    for (int s = 0; s < 4; s++)
+      if (stream_q[s].words.size() == 0) fail($sformatf("stream %0d ran dry inside the window", s));
+    settle();
+    worst = 100.0;
+    for (int s = 0; s < 4; s++) begin
+      real rate;
+      rate = 100.0 * window_words[s] / (window_end - window_start);
+      $display("stream %0d word rate %0.2f %%", s, rate);
+      if (rate < WORD_RATE_MIN)
+        fail($sformatf("stream %0d word rate %0.2f %%, under %0.0f %%", s, rate, WORD_RATE_MIN));
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE group_word_rate_pct %0.2f", worst);
+  endtask
+
+  // a middle slice alone: while both inner ports are free they take its lines in turn, cycle by cycle
+  // with every port ready a grant reaches the pins a fixed number of cycles later, so the turn shows as the edge parity
+  task automatic run_middle();
+    set_ports(0);
+    for (int s = 2; s < 4; s++) begin
+      foreach (alone_lines[p, k]) alone_lines[p][k] = 0;
+      alone_slice = s;
+      for (int j = 0; j < 6; j++) push_job(s, 4'd1, 1'b0, 3, 0, $urandom % 2);
+      wait_idle();
+      alone_slice = -1;
+      $display("slice %0d alone: wp1 %0d/%0d, wp2 %0d/%0d lines at even/odd edges", s, alone_lines[1][0],
+               alone_lines[1][1], alone_lines[2][0], alone_lines[2][1]);
+      if (alone_lines[1][0] + alone_lines[1][1] == 0 || alone_lines[2][0] + alone_lines[2][1] == 0)
+        fail($sformatf("slice %0d alone used one inner port only", s));
+      else if ((alone_lines[1][0] != 0 && alone_lines[2][0] != 0) || (alone_lines[1][1] != 0 && alone_lines[2][1] != 0))
+        fail($sformatf("slice %0d alone: both inner ports wrote its lines at edges of one parity", s));
+    end
+  endtask
+
+  // slices 0, 2 and 4 are the front row, with the same input pipeline and line assembler
+  // with every port ready each has a port free for its lines, so identical jobs must see identical stream ready
+  task automatic run_frontrow();
+    set_ports(0);
+    for (int j = 0; j < 60; j++) begin
+      word_t cfg;
+      word_t words[$];
+      int count;
+      count = $urandom_range(6, 0);
+      cfg = config_word(4'd1, ($urandom % 4) == 0, count[23:0], $urandom, {$urandom, $urandom}, {16{$urandom}});
+      for (int w = 0; w < count; w++) words.push_back(make_word(3));
+      for (int s = 0; s < STREAMS; s += 2) begin
+        word_queue target;
+        target = stream_q[s];
+        cfg[103:70] = {$urandom, $urandom};
+        target.words.push_back(cfg);
+        foreach (words[w]) target.words.push_back(words[w]);
+      end
+    end
+    while (streams_busy() || model_busy()) begin
+      wait_cycles(1);
+      if (str_ready[2] !== str_ready[0] || str_ready[4] !== str_ready[0])
+        fail($sformatf("identical streams: str0_ready %b, str2_ready %b, str4_ready %b", str_ready[0], str_ready[2],
+                       str_ready[4]));
+    end
+  endtask
+
   // end of run
 
   task automatic finish_run();
@@ -973,6 +1195,7 @@ module bochnia_rid_tb;
     window_start = 0;
     window_end = 0;
     window_ids = 0;
+    alone_slice = -1;
     foreach (ready_seen[i]) ready_seen[i] = 1'b0;
     seed = 1;
     test_name = "workload";
@@ -999,6 +1222,10 @@ module bochnia_rid_tb;
       "reset": run_reset();
       "modes": run_modes();
       "random": run_random();
+      "portdown": run_portdown();
+      "fourslice": run_fourslice();
+      "middle": run_middle();
+      "frontrow": run_frontrow();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_done_all();

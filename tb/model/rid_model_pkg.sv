@@ -12,6 +12,9 @@ package rid_model_pkg;
   localparam int OP_STATUS = 2;
   localparam int OP_DONE = 3;
 
+  // slices whose lines each write port may carry
+  localparam bit [5:0] PORT_SLICES[4] = '{6'b000011, 6'b001111, 6'b111100, 6'b110000};
+
   typedef bit [511:0] word_t;
   typedef bit [39:0] addr_t;
   typedef bit [32*MAX_LANES-1:0] lanes_t;
@@ -60,6 +63,13 @@ package rid_model_pkg;
       w = '0;
       target = 2 * $urandom_range((most - 1) / 2, 0) + 1;
       while ($countones(w) < target) w[$urandom_range(PAGE_ROWS - 1, 0)] = 1'b1;
+      return w;
+    endfunction
+
+    static function word_t exact(int bits);
+      word_t w;
+      w = '0;
+      while ($countones(w) < bits) w[$urandom_range(PAGE_ROWS - 1, 0)] = 1'b1;
       return w;
     endfunction
   endclass
@@ -201,9 +211,12 @@ package rid_model_pkg;
   class rid_line;
     rid_job job;
     int slice;
+    int index;
     addr_t addr;
     bit [15:0] strb;
     bit [31:0] data[16];
+    int port;
+    longint accept_edge;
   endclass
 
   class rid_line_set;
@@ -510,6 +523,10 @@ package rid_model_pkg;
     int unsigned lines_owed;
     longint ids_written;
     longint lines_written;
+    int last_slice;
+
+    // every line of each slice in the order it leaves the slice
+    rid_line_set made[6];
 
     function new(int lanes_value);
       lanes = lanes_value;
@@ -518,12 +535,14 @@ package rid_model_pkg;
         m = new(lanes, s);
         m.top_level = 1;
         slices[s] = m;
+        made[s] = new();
       end
       lines_owed = 0;
     endfunction
 
     function void reset_state(longint at);
       foreach (slices[s]) slices[s].reset_state(at);
+      foreach (made[s]) made[s] = new();
       lines.delete();
       lines_owed = 0;
     endfunction
@@ -557,10 +576,17 @@ package rid_model_pkg;
 
     function void close_line(int s, rid_job j);
       rid_line_set set;
+      rid_line_set order;
       rid_line l;
       l = new();
       l.job = j;
       l.slice = s;
+      // the simulator loses a push onto made[s].items made in place, so it goes through a handle
+      order = made[s];
+      l.index = order.items.size();
+      l.port = -1;
+      l.accept_edge = NEVER;
+      order.items.push_back(l);
       l.addr = j.line_addr;
       l.strb = j.line_strb;
       l.data = j.line_data;
@@ -589,13 +615,16 @@ package rid_model_pkg;
       end
     endfunction
 
-    function string write_line(addr_t addr, bit [15:0] strb, bit [511:0] data, longint at);
+    // a port that does not serve the line's slice is an error, but the line is still booked once
+    function string write_line(addr_t addr, bit [15:0] strb, bit [511:0] data, longint at, int port = -1);
       string nearest;
       rid_line_set set;
+      int stray;
       if (addr[5:0] != 0) return $sformatf("line address %h is not 64-byte aligned", addr);
       if (!lines.exists(addr)) return $sformatf("line at %h strb %h owed by no job", addr, strb);
       set = lines[addr];
       nearest = "";
+      stray = -1;
       foreach (set.items[i]) begin
         rid_line l;
         bit same;
@@ -610,20 +639,34 @@ package rid_model_pkg;
           end
         if (!same && nearest == "")
           nearest = $sformatf("strb %h, slice %0d job %0d owes strb %h", strb, l.slice, l.job.seq, l.strb);
+        if (same && port >= 0 && !PORT_SLICES[port][l.slice]) begin
+          if (stray < 0) stray = i;
+          same = 0;
+        end
         if (same) begin
-          accept_line(l, i, at);
+          accept_line(l, i, at, port);
           return "";
         end
+      end
+      if (stray >= 0) begin
+        rid_line l;
+        l = set.items[stray];
+        accept_line(l, stray, at, port);
+        return $sformatf("line at %h of slice %0d job %0d left on wp%0d, which does not serve slice %0d", addr,
+                         l.slice, l.job.seq, port, l.slice);
       end
       return $sformatf("line at %h does not match: %s", addr, nearest);
     endfunction
 
-    function void accept_line(rid_line l, int index, longint at);
+    function void accept_line(rid_line l, int index, longint at, int port);
       rid_slice_model m;
       rid_line_set set;
       rid_job j;
       m = slices[l.slice];
       j = l.job;
+      last_slice = l.slice;
+      l.port = port;
+      l.accept_edge = at;
       for (int k = 0; k < LINE_SLOTS; k++)
         if (l.strb[k]) memory[l.addr + 40'(4 * k)] = l.data[k];
       set = lines[l.addr];
