@@ -9,9 +9,8 @@ ci-slice:
 	$(MAKE) eco-slice final-slice views-slice
 	$(MAKE) gate-slice
 
-# the top stops at global route until it routes without overflow
 ci-top: ci-slice
-	$(MAKE) place-top cts-top groute-top
+	$(MAKE) place-top cts-top groute-top route-top
 	$(MAKE) gate-top
 
 # every level from RTL to its last layout, then the sign-off command and the own checks
@@ -20,9 +19,10 @@ signoff: signoff-top
 signoff-slice:
 	$(MAKE) eco-slice final-slice views-slice
 	signoff run signoff/rid_slice.toml -j $(THREADS) --out build/signoff/rid_slice
-	$(MAKE) check-slice gate-slice shares-slice eq-slice
+	$(MAKE) check-slice gate-slice shares-slice eq-slice shift-slice
 
+# the whole top run does not fit this machine with more than two jobs
 signoff-top: signoff-slice
-	$(MAKE) place-top cts-top groute-top
-	signoff run signoff/bochnia_rid.toml -j $(THREADS) --out build/signoff/bochnia_rid
-	$(MAKE) check-top gate-top shares-top eq-top
+	$(MAKE) final-top
+	signoff run signoff/bochnia_rid.toml -j 2 --out build/signoff/bochnia_rid
+	$(MAKE) check-top gate-top shares-top eq-top shift-top flat-timing stagger ir-sum

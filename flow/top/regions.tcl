@@ -8,6 +8,8 @@ set micron [$block getDbUnitsPerMicron]
 set halo 0.54
 set row_height 0.27
 set fence_utilization 0.7
+# the registers at the pins take the input ports' hold buffers after the tree, so their fences leave room for them
+set pin_fence_utilization 0.5
 set fence_levels 2
 
 proc to_dbu {value} {
@@ -96,9 +98,10 @@ proc cell_area {insts} {
 
 # a fence over x1 to x2 that grows from an edge at y, up or down, deep enough for its cells
 set top_fences {}
-proc make_fence {name insts x1 x2 y direction {limit 1e30}} {
+proc make_fence {name insts x1 x2 y direction {limit 1e30} {utilization ""}} {
     global top_fences fence_utilization row_height
-    set depth [expr {[cell_area $insts] / $fence_utilization / ($x2 - $x1)}]
+    if {$utilization eq ""} { set utilization $fence_utilization }
+    set depth [expr {[cell_area $insts] / $utilization / ($x2 - $x1)}]
     set depth [expr {min($limit, ceil($depth / $row_height) * $row_height)}]
     if {$direction eq "up"} {
         set box [list $x1 $y $x2 [expr {$y + $depth}]]
@@ -210,15 +213,15 @@ dict for {index box} $slice_boxes {
 # pin skids, write ports and the query port's own registers at their pins
 dict for {index box} $slice_boxes {
     lassign [port_span "^str${index}_"] low high
-    dict set pin_boxes $index [make_fence pins$index [fenced "^u_inpipe$index\\.g_stage\\\[0\\\]\\."] $low $high $core_south up]
+    dict set pin_boxes $index [make_fence pins$index [fenced "^u_inpipe$index\\.g_stage\\\[0\\\]\\."] $low $high $core_south up 1e30 $pin_fence_utilization]
 }
 for {set port 0} {$port < 4} {incr port} {
     lassign [port_span "^wp${port}_"] low high
-    make_fence write$port [fenced "^u_drain\\.u_switch\\.g_port\\\[$port\\\]\\.u_port\\."] $low $high $core_south up
+    make_fence write$port [fenced "^u_drain\\.u_switch\\.g_port\\\[$port\\\]\\.u_port\\."] $low $high $core_south up 1e30 $pin_fence_utilization
 }
 lassign [port_span "^q_"] low high
 make_fence query_pins [fenced "^u_qrt\\.(q_|u_rsp_fifo\\.|req_fields|req_valid)"] $low \
-    [expr {double([$core xMax]) / $micron}] $core_south up
+    [expr {double([$core xMax]) / $micron}] $core_south up 1e30 $pin_fence_utilization
 
 # clock cluster beside the clock pins
 # the group muxes and the stagger generator with its gates sit together, so clk and scan_clk reach the three

@@ -1,10 +1,10 @@
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top $(foreach stage,$(TOP_STAGES),report-top-$(stage))
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top views-top $(foreach stage,$(TOP_STAGES),report-top-$(stage))
 
 # top
 TOP := bochnia_rid
 TOP_DIR := build/$(TOP)
 TOP_MODES := func capture shift
-TOP_STAGES := place cts groute route
+TOP_STAGES := place cts groute route eco
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/cells/*.sv)) rtl/slice/rid_slice.sv
 TOP_SDC := constraints/$(TOP).sdc $(foreach mode,$(TOP_MODES),constraints/$(TOP).$(mode).sdc)
 TOP_FLOW_SDC := constraints/$(TOP).func.sdc
@@ -85,8 +85,61 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/groute.stamp FORCE
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(TOP_DIR)/groute.odb
 	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/groute.odb GUIDES=$(TOP_DIR)/groute.guide OUT_DB=$@ OUT_DEF=$(TOP_DIR)/route.def \
-		DRC_REPORT=$(TOP_DIR)/route_drc.rpt ANTENNA_REPORT=$(TOP_DIR)/antenna.rpt \
+		DRC_REPORT=$(TOP_DIR)/route.drc.rpt ANTENNA_REPORT=$(TOP_DIR)/route.antenna.rpt \
 		$(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log)
+
+# final database, netlist and parasitics, and the GDS with the slices' own layouts in place of their abstracts
+TOP_SLICE_GDS ?= build/rid_slice/final.gds
+
+# routed ECO: the last setup and hold misses and the nets under router violations
+eco-top: $(TOP_DIR)/eco.odb report-top-eco
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.stamp FORCE
+	$(call stamp,$< flow/top/eco.tcl flow/slice/droute.tcl,)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/route.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/eco.def \
+		ROUTE_DRC_REPORT=$(TOP_DIR)/route.drc.rpt ROUTE_ANTENNA_REPORT=$(TOP_DIR)/route.antenna.rpt \
+		DRC_REPORT=$(TOP_DIR)/eco.drc.rpt ANTENNA_REPORT=$(TOP_DIR)/eco.antenna.rpt \
+		$(call layout,flow/top/eco.tcl,$(TOP_DIR)/eco.log)
+
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.stamp FORCE
+	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(TOP_DIR)/eco.odb
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/eco.odb BUMPS=$(TOP_DIR)/$(TOP).bumps OUT_DB=$@ OUT_DEF=$(TOP_DIR)/final.def \
+		OUT_NETLIST=$(TOP_DIR)/final.v OUT_SPEF=$(TOP_DIR)/final.spef \
+		$(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_SLICE_GDS) flow/slice/gds.py
+	klayout -zz -r flow/slice/gds.py -rd design_def=$(TOP_DIR)/final.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(TOP_SLICE_LEF)" -rd gds="$(SC_GDS) $(TOP_SLICE_GDS)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd allow_empty='fake.*' -rd replace='rid_slice' \
+		> $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+# hand-off views: the abstract and one timing view a corner, each in a session of its own, with the slices'
+# views of that corner
+TOP_VIEW_CORNERS := SS TT FF
+TOP_VIEWS := $(TOP_DIR)/abstract/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_DIR)/abstract/$(TOP)_$(corner).lib)
+
+views-top: $(TOP_VIEWS)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.stamp FORCE
+	$(call stamp,$< flow/slice/views.tcl flow/slice/abstract.tcl constraints/$(TOP).view.sdc,$(TOP_SLICE_LIB:_SS.lib=_TT.lib) $(TOP_SLICE_LIB:_SS.lib=_FF.lib))
+
+$(TOP_DIR)/abstract/$(TOP).lef: $(TOP_DIR)/views.stamp $(TOP_DIR)/final.odb
+	@mkdir -p $(TOP_DIR)/abstract
+	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/final.odb OUT_LEF=$@ \
+		$(call layout,flow/slice/abstract.tcl,$(TOP_DIR)/abstract/lef.log)
+
+$(TOP_DIR)/abstract/$(TOP)_%.lib: $(TOP_DIR)/views.stamp $(TOP_DIR)/final.odb
+	@mkdir -p $(TOP_DIR)/abstract
+	DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(TOP_SLICE_LEF)" \
+		LIB_FILES="$(call corner_libs,$(LAYOUT_VTS),$*) $(TOP_SLICE_LIB:_SS.lib=_$*.lib)" FLOW_SDC=constraints/$(TOP).view.sdc \
+		DESIGN_DB=$(TOP_DIR)/final.odb SPEF=$(TOP_DIR)/final.spef CORNER=$* OUT_LIB=$@ \
+		$(call layout,flow/slice/views.tcl,$(TOP_DIR)/abstract/$*.log)
 
 # timing of each stage in every mode
 define top_stage_reports
