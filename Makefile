@@ -68,7 +68,9 @@ $(SLICE_LAYOUT_STEPS): export SC_LEFS := $(SC_LEFS)
 $(SLICE_LAYOUT_STEPS): export MACRO_LEFS := $(SRAM_LEFS)
 $(SLICE_LAYOUT_STEPS): export LIB_FILES := $(LAYOUT_LIBS)
 $(SLICE_LAYOUT_STEPS): export FLOW_SDC := constraints/$(SLICE).flow.sdc
-$(SLICE_TIMED_STEPS): export FAST_LIB_FILES := $(LAYOUT_FAST_LIBS)
+# private, since make hands a target's variables to the prerequisites it builds for it, and a placement made on the
+# way to the clock tree would then be repaired at both corners
+$(SLICE_TIMED_STEPS): private export FAST_LIB_FILES := $(LAYOUT_FAST_LIBS)
 
 synth-slice: $(SLICE_DIR)/synth.v
 

@@ -6,9 +6,12 @@ rid_slice,bench_word_rate_pct,100
 rid_slice,cell_area_um2,10924.9
 rid_slice,core_area_um2,23104.9
 rid_slice,die_area_um2,23779.7
+rid_slice,excepted_endpoints,0
+rid_slice,exceptions,3
 rid_slice,hold_slack_ns,0.007274
 rid_slice,period_ns,0.714
 rid_slice,power_mw,111.714
 rid_slice,setup_slack_ns,0.021416
 rid_slice,synth_cells,58329
+rid_slice,timed_endpoints,101415
 rid_slice,wire_length_um,537846

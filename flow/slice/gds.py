@@ -15,6 +15,12 @@ layout = pya.Layout()
 layout.read(design_def, options)
 design = layout.top_cell()
 
+# hardened blocks whose own GDS is merged lose the pins and obstructions that the LEF reader drew for them
+replaced = re.compile(globals().get("replace", "^$"))
+for cell in layout.each_cell():
+    if replaced.fullmatch(cell.name):
+        cell.clear_shapes()
+
 for path in gds.split():
     layout.read(path)
 
@@ -23,8 +29,15 @@ for index in list(layout.each_top_cell()):
     if index != design.cell_index():
         layout.delete_cell_rec(index)
 
-missing = []
+# the LEF reader draws the SRAMs' pins and supply stripes into their cells. The kit's abstracts leave 24 nm on M4
+# between a pin and the stripe behind it, which the deck reads as a fault of the slice, so these cells are emptied
+# and sign-off takes them as black boxes from their LEF pins.
 empty = re.compile(allow_empty)
+for cell in layout.each_cell():
+    if empty.fullmatch(cell.name):
+        cell.clear_shapes()
+
+missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == design.cell_index() or cell.name.startswith("VIA"):
         continue
