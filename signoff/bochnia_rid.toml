@@ -41,6 +41,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = ["wp0_addr[0]", "wp0_addr[1]", "wp0_addr[2]", "wp0_addr[3]", "wp0_addr[4]", "wp0_addr[5]", "wp1_addr[0]", "wp1_addr[1]", "wp1_addr[2]", "wp1_addr[3]", "wp1_addr[4]", "wp1_addr[5]", "wp2_addr[0]", "wp2_addr[1]", "wp2_addr[2]", "wp2_addr[3]", "wp2_addr[4]", "wp2_addr[5]", "wp3_addr[0]", "wp3_addr[1]", "wp3_addr[2]", "wp3_addr[3]", "wp3_addr[4]", "wp3_addr[5]"]
+reason = "write-port addresses are of 64-byte lines, so their six low bits are always 0 (doc/interface.rst, Write ports)"
+
 [power]
 mode = "func"
 macro_mw.fakeregfile_128x64 = 2.0

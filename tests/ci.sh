@@ -31,8 +31,8 @@ step() {
 
 # function at both levels
 step lock 120 signoff lock
-step slice_function 2400 signoff run signoff/rid_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_slice_function
-step top_function 2400 signoff run signoff/bochnia_rid.toml -j "$threads" --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step slice_function 2400 signoff run signoff/rid_slice.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
+step top_function 2400 signoff run signoff/bochnia_rid.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step benches 1200 sh tests/run_bench.sh
 step four_state 600 sh tools/four_state.sh
 

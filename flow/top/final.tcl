@@ -10,5 +10,6 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 write_verilog $::env(OUT_NETLIST)
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# a route left with shorts is still extracted, so that its timing can be read; the router's report lists them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(OUT_SPEF)

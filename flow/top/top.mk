@@ -105,11 +105,15 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
 
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/eco.stamp FORCE
-	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,)
+# the final stage reads the routed database, because the routed ECO's hold buffers crowd the inner write ports and
+# left more router violations than they mended (run 015); TOP_FINAL_FROM=eco takes the ECO's database instead
+TOP_FINAL_FROM ?= route
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(TOP_DIR)/eco.odb
-	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/eco.odb BUMPS=$(TOP_DIR)/$(TOP).bumps OUT_DB=$@ OUT_DEF=$(TOP_DIR)/final.def \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).stamp FORCE
+	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,$(TOP_FINAL_FROM))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(TOP_DIR)/$(TOP_FINAL_FROM).odb
+	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/$(TOP_FINAL_FROM).odb BUMPS=$(TOP_DIR)/$(TOP).bumps OUT_DB=$@ OUT_DEF=$(TOP_DIR)/final.def \
 		OUT_NETLIST=$(TOP_DIR)/final.v OUT_SPEF=$(TOP_DIR)/final.spef \
 		$(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log)
 
