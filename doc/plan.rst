@@ -246,6 +246,18 @@ against ``scan_clk``. The group pulses fall 1.4 to 7.6 ns after each
 sees fixed timing although the pulses move by one ``clk`` cycle with the
 synchronizer (DR-9).
 
+The top's clock tree is built around the group muxes. The three muxes and
+the stagger generator sit in a fence beside the clock pins on the west edge,
+so ``clk`` and ``scan_clk`` reach all three muxes at one time. The raw
+``clk`` gets a small tree of its own that ignores the groups' insertion
+delay, so the stagger flops are clocked as early as the gates that they
+enable. Each mux then drives a tree of its own, which reaches the slices'
+clock pins ahead of the top's registers by the slices' insertion delay, and
+delay buffers right behind the faster muxes bring every group's slice pins
+to the latest group's arrival. That balance lies after the muxes, so it
+holds for ``clk``, ``scan_clk`` and the shift pulses alike. The ``scan_clk``
+tree to the scan port registers is balanced against the groups.
+
 Scan
 ----
 

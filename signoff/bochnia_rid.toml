@@ -46,6 +46,37 @@ what = "constant_output"
 names = ["wp0_addr[0]", "wp0_addr[1]", "wp0_addr[2]", "wp0_addr[3]", "wp0_addr[4]", "wp0_addr[5]", "wp1_addr[0]", "wp1_addr[1]", "wp1_addr[2]", "wp1_addr[3]", "wp1_addr[4]", "wp1_addr[5]", "wp2_addr[0]", "wp2_addr[1]", "wp2_addr[2]", "wp2_addr[3]", "wp2_addr[4]", "wp2_addr[5]", "wp3_addr[0]", "wp3_addr[1]", "wp3_addr[2]", "wp3_addr[3]", "wp3_addr[4]", "wp3_addr[5]"]
 reason = "write-port addresses are of 64-byte lines, so their six low bits are always 0 (doc/interface.rst, Write ports)"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_clk"]
+to = ["u_stagger.u_scan_sync.meta"]
+reason = "the stagger generator samples each scan_clk edge through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_ctrl.u_sync.meta", "u_stagger.u_rst_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the top and is synchronized to clk for the core and for the stagger generator"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rst_ctrl.u_sync.meta", "u_stagger.u_rst_sync.meta"]
+modes = ["capture", "shift"]
+reason = "in the test modes the core's synchronizer runs on the group clock, and resets are applied with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["u_scan_ports.chain_in"]
+reason = "the scan-in registers on scan_clk feed only the chain heads, which take them in shift mode, where each group pulse falls 1.4 to 7.6 ns after a scan_clk edge; the shift simulation tests them"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["u_scan_ports.scan_out"]
+reason = "the scan-out registers on scan_clk take only the chains' last flops, which change in shift mode 1.4 to 7.6 ns after a scan_clk edge; the shift simulation tests them"
+
 [power]
 mode = "func"
 macro_mw.fakeregfile_128x64 = 2.0
