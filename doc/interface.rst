@@ -331,7 +331,12 @@ Test modes
    shift     1             1           one pulse per group per ``scan_clk`` period
    ========= ============= =========== ======================================
 
-Modes change only while ``clk`` and ``scan_clk`` are stopped. The flops fall
+Modes change only while ``clk`` and ``scan_clk`` are stopped. Capture keeps
+the flops' working state. Shift leaves scan data in them, so from the first
+shift pulse on, and after a return to func mode, every output is undefined
+until ``rst_n`` has been held low for the minimum reset
+length with ``clk`` running, and no transfer may be offered or taken
+before that reset ends. The flops fall
 into three shift groups: group 0 is the top and slices 0 and 1, group 1 is
 slices 2 and 3, and group 2 is slices 4 and 5. In shift mode the stagger
 generator sees each rising edge of ``scan_clk`` through a two-stage

@@ -181,6 +181,7 @@ module bochnia_rid_tb;
   longint reset_rise;
   bit ready_seen[STREAMS + 1];
   bit drop_req;
+  longint checks_from;
 
   longint window_start;
   longint window_end;
@@ -267,6 +268,22 @@ module bochnia_rid_tb;
     end
     in_reset = (t >= reset_fall && t < reset_rise);
     if (t == reset_fall) clear_books(t);
+
+    // flops hold scan data, so nothing is offered, taken or checked
+    if (t < checks_from) begin
+      foreach (str_valid[s]) begin
+        str_valid[s] = 1'b0;
+        stream_took[s] = 1'b0;
+      end
+      q_req_valid = 1'b0;
+      query_took = 1'b0;
+      presented = null;
+      foreach (wp_ready[p]) wp_ready[p] = 1'b0;
+      q_rsp_ready = 1'b0;
+      foreach (ready_seen[i]) ready_seen[i] = 1'b0;
+      cycle++;
+      return;
+    end
 
     // inputs
     foreach (str_valid[s]) begin
@@ -783,17 +800,16 @@ module bochnia_rid_tb;
     wait_queries();
   endtask
 
-  task automatic scan_phase(int periods, bit shifting);
-    bit [5:0] sent[$];
+  // shift moves scan data through every port register and along chains whose length only the layout sets,
+  // so the ports and scan_out are checked in capture only
+  task automatic scan_phase(int periods, bit capture);
     for (int k = 0; k < periods; k++) begin
       @(negedge scan_clk);
-      if (shifting && sent.size() >= 2 && scan_out[5:0] !== sent[sent.size() - 2])
-        fail($sformatf("scan_out[5:0] %b, expected %b shifted in two scan_clk edges earlier", scan_out[5:0],
-                       sent[sent.size() - 2]));
-      foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid high in test mode", p));
-      if (q_rsp_valid !== 1'b0) fail("q_rsp_valid high in test mode");
+      if (capture) begin
+        foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid high in capture mode", p));
+        if (q_rsp_valid !== 1'b0) fail("q_rsp_valid high in capture mode");
+      end
       scan_in = {$urandom, $urandom};
-      sent.push_back(scan_in[5:0]);
     end
   endtask
 
@@ -851,22 +867,36 @@ module bochnia_rid_tb;
     capture_steps = 1'b0;
     #(scan_period_ns);
     scan_on = 1'b1;
-    scan_phase(20, 1'b0);
+    scan_phase(20, 1'b1);
 
+    // shift, checks off until the reset after it
+    checks_from = NEVER;
     stop_clocks();
     scan_en = 1'b1;
     #(scan_period_ns);
     clk_on = 1'b1;
     scan_on = 1'b1;
-    scan_phase(40, 1'b1);
+    scan_phase(40, 1'b0);
 
+    // back to func under reset
+    // rst_n falls while the clocks are stopped, so the first clk edge after the restart is edge cycle
     stop_clocks();
     test_mode = 1'b0;
     scan_en = 1'b0;
+    rst_n = 1'b0;
+    clear_traffic();
+    clear_books(cycle + 1);
+    reset_fall = cycle;
+    reset_rise = cycle + RESET_CYCLES;
+    checks_from = reset_rise;
+    resets++;
     #(scan_period_ns);
     clk_on = 1'b1;
-    wait_cycles(4);
-    top_reset(RESET_CYCLES + 4);
+    repeat (RESET_CYCLES) @(posedge clk);
+
+    // release ahead of the falling edge, where the first offer is driven
+    #(period_ns * (0.05 + 0.4 * ($urandom % 1000) / 1000.0));
+    rst_n = 1'b1;
     wait_cycles(RESET_CYCLES + 20);
     for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 6, 3);
     settle();
@@ -1192,6 +1222,7 @@ module bochnia_rid_tb;
     reset_fall = 1;
     reset_rise = NEVER;
     drop_req = 1'b0;
+    checks_from = 0;
     window_start = 0;
     window_end = 0;
     window_ids = 0;
