@@ -14,43 +14,46 @@ slices, worked on a cycle model of the plan.
    ====== ================================================================ ======== ================================================================ ===================================================
    id     failing case                                                     severity fix                                                              covered by
    ====== ================================================================ ======== ================================================================ ===================================================
-   DR-1   Job B starts at ID 0 in rows 0 and 1 over job A's undrained IDs, high     A job's last word never shares a cycle with the next job. The     slice bench ``test=backtoback`` (1-word and odd-count
-          and banks 0 to 2 get two writes in the cycle that holds A's last          writer keeps a slice-wide row pointer, starts each job at the     jobs, drain stalled and free)
+   DR-1   Job B starts at ID 0 in rows 0 and 1 over job A's undrained IDs, high     A job's last word never shares a cycle with the next job. The    slice bench ``test=backtoback`` (1-word and odd-
+          and banks 0 to 2 get two writes in the cycle that holds A's last          writer keeps a slice-wide row pointer, starts each job at the    count jobs, drain stalled and free)
           word and B's first.                                                       next free row, flushes its carry register at job end and queues
                                                                                     each job's address and count.
-   DR-2   A select search reads the query buffer after the next directory  high     The swap waits until no query is in flight, and the builder's     slice bench ``test=swap``
+   DR-2   A select search reads the query buffer after the next directory  high     The swap waits until no query is in flight, and the builder's    slice bench ``test=swap``
           job has started writing it, or a short job after a long one               first write waits with the stream held. Each buffer keeps its
           leaves stale words that answer without error.                             job's page count and total, and queries beyond them answer an
                                                                                     error.
-   DR-3   Two slices answer in one cycle, or ``q_rsp_ready`` stays low,    high     Response buffer in the router and a credit counter that drops     top bench ``test=query``
+   DR-3   Two slices answer in one cycle, or ``q_rsp_ready`` stays low,    high     Response buffer in the router and a credit counter that drops    top bench ``test=query``
           and responses are lost.                                                   ``q_req_ready`` while the buffer could overflow.
-   DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,   ``tests/shift`` stagger bench at RTL (passes); shift
-          ``scan_en``, so every group saw every ``clk`` pulse, and its              own reset synchronizer, test enables tied low.                    simulation on the final netlist (not run yet)
-          flops in a group-0 chain clocked themselves.
-   DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's     top bench ``test=reset``; slice bench
-          cycle 2 while slice 1's pipelined reset lasted longer, so a word          last reset stage, ``q_req_ready`` waits for every slice, and the  ``test=reset``
+   DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,  ``tests/shift`` stagger bench at RTL; shift
+          ``scan_en``, so every group saw every ``clk`` pulse, and its              own reset synchronizer, test enables tied low.                   simulation of the routed top through all 42 chains,
+          flops in a group-0 chain clocked themselves.                                                                                               one pulse a group in every window at 0, 2.5 and 5.0
+                                                                                                                                                     ns (passes, run 015); stagger offsets at the flops
+                                                                                                                                                     (pass at SS and FF, run 015)
+   DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's    top bench ``test=reset``; slice bench
+          cycle 2 while slice 1's pipelined reset lasted longer, so a word          last reset stage, ``q_req_ready`` waits for every slice, and the ``test=reset``
           was taken by a slice in reset.                                            minimum reset length is stated (12 cycles at the top).
-   DR-6   With the write ports stalled, the stages behind the select       high     The select network stops when the free rows fall to the pipeline  slice bench ``test=bankfull``
+   DR-6   With the write ports stalled, the stages behind the select       high     The select network stops when the free rows fall to the pipeline slice bench ``test=bankfull``
           recurrence delivered 24 IDs after the banks filled, over rows 0           depth plus one, and ``str_ready`` follows the same rule.
           and 1.
-   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept    SS timing: slice routed +10.7 ps (run 004), top placed -20.3 ps (run 006)
-          about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.
+   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept   slice sign-off +21.4 ps at SS (run 012); top after
+          about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.                                         detailed routing -63.2 ps (run 014)
           derates.
-   DR-8   5,454 south pins at 0.19 um on M5 and M7 need about 524 um, more medium   M5 pins every third track (0.144 um) and M7 every third track     pin placement from the pin-order file: 7,189 places
-          than the 508 um die.                                                      (0.192 um): about 6,170 places on 508 um.                         for 5,454 pins
-   DR-9   The group pulses follow ``scan_clk`` through a synchronizer and  high     Scan ports registered on ``scan_clk`` at the west edge and timed  shift-mode timing of the scan ports; shift
-          move by 714 ps, so scan ports timed against them miss by up to            against ``scan_clk``.                                             simulation with the ``clk`` phase swept (not run
-          2 ns.                                                                                                                                       yet)
-   DR-10  A slice at 2.3% drop under a top at 2.3% passes both levels and  medium   The limit is shared: top 1.6%, slice 0.8%, at the workload's own  sign-off IR at each level and the project's sum
-          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                            (not run yet)
-   DR-11  VDD and VSS bumps each at 50 um in a checkerboard put a rail's   low      Bumps alternate at a 50 um pitch, so each rail's bumps are        the top's power grid script and its IR run (not run
-          bumps 35.4 um apart, twice the stated density.                            70.7 um apart.                                                    yet)
-   R2-1   A job whose ID count is a multiple of ``L`` ends on a full chunk high     ``dr_last`` on the drain port. The line assembler flushes on it.  slice bench checks one ``dr_last`` per job; top
-          that looks like mid-job, so the line assembler keeps its last             A job whose last row was sent before the job ended gets an empty  bench checks every ID is written
-          12 IDs for ever when no other job follows.                                chunk with ``dr_last``.
-   R2-2   The end-of-job carry flush and the next job's first write need   high     The select network leaves one empty cycle after a job's last      slice bench ``test=backtoback`` and ``test=random``
+   DR-8   5,454 south pins at 0.19 um on M5 and M7 need about 524 um, more medium   M5 pins every third track (0.144 um) and M7 every third track    pin placement from the pin-order file: 7,189 places
+          than the 508 um die.                                                      (0.192 um): about 6,170 places on 508 um.                        for 5,454 pins
+   DR-9   The group pulses follow ``scan_clk`` through a synchronizer and  high     Scan ports registered on ``scan_clk`` at the west edge and timed shift-mode timing of the scan ports in the top's
+          move by 714 ps, so scan ports timed against them miss by up to 2          against ``scan_clk``.                                            sign-off run (run 015); shift simulation with the
+          ns.                                                                                                                                        ``scan_clk`` edge swept over six phases of ``clk``
+                                                                                                                                                     (passes, run 015)
+   DR-10  A slice at 2.3% drop under a top at 2.3% passes both levels and  medium   The limit is shared: top 1.6%, slice 0.8%, at the workload's own sign-off IR at each level (slice 0.36%, run 012;
+          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, run 015) and the project's sum (run 015)
+   DR-11  VDD and VSS bumps each at 50 um in a checkerboard put a rail's   low      Bumps alternate at a 50 um pitch, so each rail's bumps are 70.7  the top's grid (``flow/top/pdn.tcl``) with a supply
+          bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR run (run 015)
+   R2-1   A job whose ID count is a multiple of ``L`` ends on a full chunk high     ``dr_last`` on the drain port. The line assembler flushes on it. slice bench checks one ``dr_last`` per job; top
+          that looks like mid-job, so the line assembler keeps its last 12          A job whose last row was sent before the job ended gets an empty bench checks every ID is written
+          IDs for ever when no other job follows.                                   chunk with ``dr_last``.
+   R2-2   The end-of-job carry flush and the next job's first write need   high     The select network leaves one empty cycle after a job's last     slice bench ``test=backtoback`` and ``test=random``
           the same bank in one cycle, so an ID is lost.                             emission, used for the flush.
-   R2-3   An earlier job's line to address X waits on a stalled port while medium   ``DONE`` query: per-slice count of jobs whose lines have all      top bench ``test=query``
+   R2-3   An earlier job's line to address X waits on a stalled port while medium   ``DONE`` query: per-slice count of jobs whose lines have all     top bench ``test=query``
           a later job's line to X is taken on another, and memory ends              been accepted, in job order. Writes to one address are unordered
           with the earlier IDs, with no way for the host to know.                   until the earlier job is counted.
    R3-1   Slices 0 to 3 run sparse jobs of 36 IDs at slot 10 with 4 and 5  high     Each port's priority moves to the slice after the one it         top bench runs of the write-port cases (listed in
