@@ -1,5 +1,5 @@
 Top: write ports by group of slices, and the clock groups balanced behind their muxes
-====================================================================================
+=====================================================================================
 
 Run 009 left the top's global route 274,847 tracks over capacity in the
 middle of the south strip, where six 566-bit line buses ran into the 248 um
