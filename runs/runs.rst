@@ -30,5 +30,5 @@ area leaves out fillers and SRAMs.
    012-slice-pin-edge-drc           2026-12-26 working tree on 91d75e6 + slice flow edits slice whole sign-off             +21.4  0.0    +7.3          77       0     10,925
    013-top-port-groups              2026-12-26 60e8e03 + flow edits                       top   clock tree                 -2.8   -47.5  -106.5        n/a      n/a   n/a
    014-top-detailed-route           2026-12-26 f1329c1 + flow edits                       top   detailed route             -63.2  -4,295 -92.6         3,927    3,749 31,984
-   015-top-signoff                  2026-12-26 f1329c1 + flow edits                       top   whole sign-off             n/a    n/a    n/a           n/a      n/a   n/a
+   015-top-signoff                  2026-12-26 f1329c1 + flow edits                       top   sign-off, stopped in DRC   -52.9  -2,546 -103.8        3,927    3,749 31,984
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========

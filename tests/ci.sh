@@ -50,10 +50,13 @@ step top_targets 600 make check-top
 
 # equivalence of the last netlist with the RTL
 step slice_equivalence 3600 make eq-slice
+step slice_shift 1200 make shift-slice
 step top_equivalence 3600 make eq-top
 
 # the checks above, each on a bad input
 step check_negatives 1200 make check-negative
+step shift_negatives 1200 make shift-negative
+step ir_sum_cases 300 make ir-sum-cases
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
