@@ -48,6 +48,14 @@ checks it had not reached were run afterwards with ``--only`` into
                           commit ecc1eb0)
    ============= ======== ===================================================================
 
+The run of the remaining checks (routing, power, ir, clocks, sdc,
+constrained, exceptions, levels, goals) timed out after 45 min in its
+timing sessions. Its power and IR checks had stopped at once with a
+configuration error: the top gave the SRAMs' power under ``[power]``,
+where they are not macros of the layout. The entries are removed, because
+the slices' SRAM power comes with each slice from its own run, and the
+checks that were not reached are listed in ``signoff/pending``.
+
 With the [[allow]] and [[crossing]] entries added after the run, an
 ``--only structure,crossings`` run on the same layout passed both
 (``build/signoff/lead_top_crossings``).
