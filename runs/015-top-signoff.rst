@@ -54,7 +54,19 @@ timing sessions. Its power and IR checks had stopped at once with a
 configuration error: the top gave the SRAMs' power under ``[power]``,
 where they are not macros of the layout. The entries are removed, because
 the slices' SRAM power comes with each slice from its own run, and the
-checks that were not reached are listed in ``signoff/pending``.
+checks that were not reached are listed in ``signoff/pending``. Rerun
+alone on the same layout (``--only power,ir``, ``build/signoff/bochnia_rid_ir``),
+power passed at 834.6 mW, every slice counting with the 111.7 mW of its
+own run, and IR failed::
+
+   fail drop/VDD: 7.2784 % (at most 1.6), 50.9 mV at u_slice5 (494.968, 265.14)
+   fail drop/VSS: 6.6756 % (at most 1.6), 46.7 mV at u_slice0 (98.2, 127.978)
+
+The project's sum (``make ir-sum``) adds the slices' own 0.26% and 0.36%
+for 7.54% on VDD at slice 5, against 2.4%. About 4 W/mm2 reaches the die
+from bumps 50 um apart, and the slices join the M8 mesh only through via
+stacks on their M5 straps, so the grid at the top needs more straps or
+bump feeds into the slices.
 
 With the [[allow]] and [[crossing]] entries added after the run, an
 ``--only structure,crossings`` run on the same layout passed both

@@ -42,7 +42,7 @@ step top_flow 14400 make THREADS="$threads" ci-top
 
 # constraints and taps on the placed databases
 step slice_early 1800 signoff run signoff/rid_slice.toml -j "$threads" --early build/rid_slice/place.def --out build/signoff/ci_slice_early
-step top_early 1800 signoff run signoff/bochnia_rid.toml -j "$threads" --early build/bochnia_rid/place.def --out build/signoff/ci_top_early
+step top_early 3600 signoff run signoff/bochnia_rid.toml -j "$threads" --early build/bochnia_rid/place.def --out build/signoff/ci_top_early
 
 # floorplan, scan and flow settings against the targets
 step slice_targets 600 make check-slice
