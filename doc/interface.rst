@@ -350,7 +350,8 @@ and 5.0 ns apart, and they fall 1.4 to 7.6 ns after the ``scan_clk`` edge.
 ``scan_in[c]`` to the register of ``scan_out[c]``, so a bit shifted in at one
 ``scan_clk`` edge enters the chain at the next group pulse and a chain's last
 bit appears at ``scan_out[c]`` one ``scan_clk`` edge after the pulse that
-moved it there. Chains 0 to 5 are the top's, and chains ``6+6s`` to
+moved it there. While ``scan_en`` is low, ``scan_out`` is loaded with 0 at
+each ``scan_clk`` edge. Chains 0 to 5 are the top's, and chains ``6+6s`` to
 ``11+6s`` are those of slice ``s``, whose ports ``scan_in[j]`` and
 ``scan_out[j]`` carry chain ``6+6s+j``. Each chain lies in one group. The
 scan flops have only an inverted output, so a chain of odd length inverts

@@ -60,12 +60,26 @@ proc top_scan_stitch {count report} {
     foreach order [top_scan_order $flops $count] {
         set tail [top_scan_source [[$block findBTerm "scan_out\[$chain\]"] getNet]]
         if {$tail eq "" || [$tail findITerm D] eq "NULL"} { error "scan: no register drives scan_out\[$chain\]" }
-        set data [[$tail findITerm D] getNet]
-        set head [top_scan_source $data]
-        if {$head eq "" || [top_scan_source [[$head findITerm D] getNet]] ne "scan_in\[$chain\]"} {
-            error "scan: the scan_out\[$chain\] register is not fed from the scan_in\[$chain\] register"
+
+        # the chain ends on the input of the scan_en gate ahead of the scan_out register
+        set gate [top_scan_source [[$tail findITerm D] getNet]]
+        set end_pin ""
+        set head ""
+        if {[string match *dbInst* $gate] && [$gate findITerm D] eq "NULL"} {
+            foreach iterm [$gate getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+                set source [top_scan_source [$iterm getNet]]
+                if {[string match *dbInst* $source] && [$source findITerm D] ne "NULL"} {
+                    set end_pin $iterm
+                    set head $source
+                }
+            }
         }
-        [$tail findITerm D] disconnect
+        if {$end_pin eq "" || [top_scan_source [[$head findITerm D] getNet]] ne "scan_in\[$chain\]"} {
+            error "scan: the scan_out\[$chain\] register is not fed from the scan_in\[$chain\] register through the scan_en gate"
+        }
+        set data [$end_pin getNet]
+        $end_pin disconnect
         set previous ""
         set count_lockups 0
         foreach inst $order {
@@ -88,7 +102,7 @@ proc top_scan_stitch {count report} {
             }
             set previous $inst
         }
-        [$tail findITerm D] connect $data
+        $end_pin connect $data
         puts $channel [format "%-6d %6d %7d  %s / %s" $chain [llength $order] $count_lockups \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
         lappend lengths [llength $order]

@@ -150,6 +150,7 @@ module bochnia_rid (
   // scan port registers
   rid_scan_ports u_scan_ports (
     .scan_clk(scan_clk),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .chain_in(chain_in),

@@ -8,6 +8,10 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^DFFHQNx[1-3]_ASAP7_75t_")
 LOCKUP = re.compile(r"^DLLx[1-3]_ASAP7_75t_")
+# two-input gates that pass the chain while scan_en is high: the enable's parity at the other input, and whether the
+# data comes out inverted
+ENABLE_GATES = {"AND2": (0, 0), "OR2": (1, 0), "NAND2": (0, 1), "NOR2": (1, 1)}
+ENABLE_GATE = re.compile(r"^(AND2|OR2|NAND2|NOR2)x[0-9p]+_ASAP7_75t_")
 SEARCH_DEPTH = 64
 
 
@@ -104,6 +108,29 @@ class Netlist:
     def load_pins(self, net):
         return self.loads.get(net, [])
 
+    def driver(self, net):
+        if not hasattr(self, "drivers"):
+            self.drivers = {}
+            for instance, (master, pins) in self.instances.items():
+                nets = pins.get(output_pin(master), [])
+                if len(nets) == 1:
+                    self.drivers[nets[0]] = (instance, master)
+        return self.drivers.get(net)
+
+
+# the parity of inverters from the enable port to a net, or None where other logic drives it
+def from_port(netlist, net, port):
+    inversions = 0
+    for _ in range(SEARCH_DEPTH):
+        if net == port:
+            return inversions & 1
+        driver = netlist.driver(net)
+        if driver is None or not REPEATER.match(driver[1]):
+            return None
+        inversions += 1 if driver[1].startswith("INV") else 0
+        net = net_of(netlist, driver[0], "A")
+    return None
+
 
 def output_pin(master):
     if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master):
@@ -152,6 +179,14 @@ def next_element(netlist, net, end_port, hard_macro):
                     if out and out not in seen:
                         seen.add(out)
                         following.append((out, inversions + (1 if master.startswith("INV") else 0)))
+                elif ENABLE_GATE.match(master) and pin in ("A", "B"):
+                    # the scan_en gate ahead of a scan_out register passes the chain while scan_en is high
+                    parity, inverting = ENABLE_GATES[ENABLE_GATE.match(master).group(1)]
+                    other = net_of(netlist, instance, "B" if pin == "A" else "A")
+                    out = net_of(netlist, instance, "Y")
+                    if other and out and out not in seen and from_port(netlist, other, "scan_en") == parity:
+                        seen.add(out)
+                        following.append((out, inversions + inverting))
         if len(found) > 1:
             names = ", ".join(f"{item[1]}.{item[2]}" for item in found)
             return ("branch", names, None, 0)
