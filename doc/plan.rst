@@ -396,6 +396,22 @@ never needs more than one cycle for a word.
 
 The sign-off configurations name the run behind each figure.
 
+The top bench's ``stagger`` run tests shift mode at RTL, which has no scan
+multiplexers, so each group's pulse moves its flops one functional step.
+After a reset in func mode it enters shift mode and sends streams, stalled
+write ports and queries to slices of all three groups, one bench step per
+``scan_clk`` period, with each ``scan_clk`` edge at a ``clk`` phase drawn
+from the seed. The lines, responses and ``DONE`` counts are checked against
+the model, except the IDs and the rank and select answers, which come from
+the idle SRAMs. A top output may change only at the group-0 pulse, the third
+rising ``clk`` edge after a rising ``scan_clk`` edge. ``scan_out[5:0]`` must
+carry the ``scan_in[5:0]`` taken one ``scan_clk`` edge earlier, because the
+top's chains are empty in RTL, and ``scan_out[41:6]`` must stay 0. A group
+that never pulses stops the traffic of its slices and fails the run at the
+bench's watchdog. The run is RTL only, because a netlist's flops shift scan
+data in this mode, and the shift simulation through the chains covers the
+netlist.
+
 Sizes
 -----
 

@@ -117,7 +117,7 @@ load_ff = 4
 [[extra_bench]]
 top = "bochnia_rid_tb"
 files = ["tb/model/rid_model_pkg.sv", "tb/bochnia_rid_tb.sv"]
-plusargs = ["+test=portdown +port=0", "+test=portdown +port=1 +seed=14", "+test=fourslice", "+test=middle", "+test=frontrow"]
+plusargs = ["+test=portdown +port=0", "+test=portdown +port=1 +seed=14", "+test=fourslice", "+test=middle", "+test=frontrow", "+test=stagger", "+test=stagger +seed=3"]
 
 [[coverage.exclude]]
 module = "rid_rdir"

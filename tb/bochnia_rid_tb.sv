@@ -108,6 +108,7 @@ module bochnia_rid_tb;
   real scan_period_ns;
   bit clk_on;
   bit scan_on;
+  bit scan_follow;
 
   initial begin
     clk = 1'b0;
@@ -125,7 +126,37 @@ module bochnia_rid_tb;
     scan_period_ns = 10.0;
     forever begin
       #(scan_period_ns / 2.0);
-      if (scan_on || scan_clk) scan_clk = ~scan_clk;
+      if (!scan_follow && (scan_on || scan_clk)) scan_clk = ~scan_clk;
+    end
+  end
+
+  // in the stagger run scan_clk follows clk at a phase drawn for each edge and away from both clk edges,
+  // so the group-0 pulse is the third rising clk edge after each scan_clk rise
+  function automatic real follow_phase();
+    real phase;
+    phase = 0.1 + 0.3 * ($urandom % 1000) / 1000.0;
+    return ($urandom % 2) ? phase : phase + 0.5;
+  endfunction
+
+  initial begin
+    scan_follow = 1'b0;
+    forever begin
+      real phase;
+      real next;
+      wait (scan_follow);
+      phase = follow_phase();
+      while (scan_follow) begin
+        @(posedge clk);
+        #(phase * period_ns);
+        scan_clk = 1'b1;
+        next = follow_phase();
+        repeat (7) @(posedge clk);
+        #(follow_phase() * period_ns);
+        scan_clk = 1'b0;
+        shift_scan_ports();
+        repeat ((next >= phase) ? 6 : 7) @(posedge clk);
+        phase = next;
+      end
     end
   end
 
@@ -226,8 +257,18 @@ module bochnia_rid_tb;
   // in capture mode every flop runs on scan_clk, so the bench steps on it
   bit capture_steps;
 
+  // in shift mode the bench steps once per scan_clk period, ahead of the group-0 pulse
+  bit shift_steps;
+  longint clk_rises;
+  longint scan_rise_mark;
+
   always @(negedge clk) begin
-    if (!capture_steps) begin
+    if (shift_steps) begin
+      if (clk_rises == scan_rise_mark + 2) begin
+        if (running) step();
+        ->stepped;
+      end
+    end else if (!capture_steps) begin
       if (running) step();
       ->stepped;
     end
@@ -407,6 +448,7 @@ module bochnia_rid_tb;
           bit [511:0] data;
           data = wp_data[p];
           if (corrupt == 1) data[31:0] = data[31:0] + 1;
+          if (test_mode && scan_en) data = owed_ids(wp_addr[p], wp_strb[p], data);
           if ($isunknown({wp_addr[p], wp_strb[p]})) fail($sformatf("wp%0d line with unknown address or strobes", p));
           text = model.write_line(wp_addr[p], wp_strb[p], data, t, p);
           if (text != "") fail($sformatf("wp%0d: %s", p, text));
@@ -455,6 +497,91 @@ module bochnia_rid_tb;
     rst_n = 1'b1;
   endtask
 
+  // shift and scan port checks
+
+  // the SRAMs are idle in shift mode, so a line's IDs are taken from the owed line of its address and strobes,
+  // and only its address, strobes, port and order are judged
+  function automatic bit [511:0] owed_ids(bit [39:0] addr, bit [15:0] strb, bit [511:0] data);
+    rid_line_set set;
+    if (!model.lines.exists(addr)) return data;
+    set = model.lines[addr];
+    foreach (set.items[i]) begin
+      rid_line l;
+      l = set.items[i];
+      if (l.strb == strb) begin
+        for (int k = 0; k < LINE_SLOTS; k++) data[32*k +: 32] = l.data[k];
+        return data;
+      end
+    end
+    return data;
+  endfunction
+
+  localparam int OUTPUT_BITS = STREAMS + PORTS * (512 + 40 + 16 + 1) + 2 + 8 + 32 + 1;
+
+  bit edge_checks;
+  logic [OUTPUT_BITS-1:0] last_outputs;
+  int pulse_changes;
+  bit scan_checks;
+  logic [41:0] scan_sampled[2];
+  bit scan_shifted[2];
+  int scan_compares;
+  bit zero_checks;
+  bit zero_armed;
+
+  // top outputs but scan_out
+  function automatic logic [OUTPUT_BITS-1:0] top_outputs();
+    logic [OUTPUT_BITS-1:0] all;
+    all = {q_req_ready, q_rsp_valid, q_rsp_tag, q_rsp_data, q_rsp_err};
+    foreach (str_ready[s]) all = {all, str_ready[s]};
+    foreach (wp_valid[p]) all = {all, wp_valid[p], wp_strb[p], wp_addr[p], wp_data[p]};
+    return all;
+  endfunction
+
+  // a change seen a quarter period after a clk edge belongs to that edge
+  always @(clk) begin
+    longint since_scan;
+    bit at_pulse;
+    if (clk) clk_rises++;
+    since_scan = clk_rises - scan_rise_mark;
+    at_pulse = clk && since_scan == 3;
+    if (edge_checks) begin
+      #(period_ns / 4.0);
+      if (top_outputs() !== last_outputs) begin
+        if (at_pulse) pulse_changes++;
+        else if (clk) fail($sformatf("top outputs changed at rising clk edge %0d after scan_clk rose, not at the group-0 pulse",
+                                     since_scan));
+        else fail($sformatf("top outputs changed at a falling clk edge, %0d rising edges after scan_clk rose", since_scan));
+      end
+      last_outputs = top_outputs();
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    scan_rise_mark = clk_rises;
+    scan_sampled[1] = scan_sampled[0];
+    scan_sampled[0] = scan_in;
+    scan_shifted[1] = scan_shifted[0];
+    scan_shifted[0] = (scan_en === 1'b1);
+    zero_armed = (scan_en === 1'b0);
+  end
+
+  // scan_out is loaded with 0 at each scan_clk edge while scan_en is low
+  always @(negedge scan_clk) begin
+    if (zero_checks && zero_armed && scan_out !== '0) fail($sformatf("scan_out %h with scan_en low", scan_out));
+  end
+
+  // the top's chains have no flops in RTL and the slices tie their scan outputs low
+  task automatic shift_scan_ports();
+    if (scan_checks && scan_shifted[0] && scan_shifted[1]) begin
+      scan_compares++;
+      if (scan_out[5:0] !== scan_sampled[1][5:0])
+        fail($sformatf("scan_out[5:0] %b, scan_in[5:0] was %b two scan_clk edges before", scan_out[5:0],
+                       scan_sampled[1][5:0]));
+      if (scan_out[41:6] !== '0) fail($sformatf("scan_out[41:6] %h while the slices drive 0", scan_out[41:6]));
+    end
+    scan_in = {$urandom, $urandom};
+  endtask
+
   // queries
 
   task automatic take_query(rid_query q, longint t);
@@ -496,6 +623,13 @@ module bochnia_rid_tb;
     end
     q = owed[q_rsp_tag];
     s = q.slice;
+
+    // rank and select read the directory SRAMs, which are idle in shift mode, so only the tag is judged there
+    if (s < STREAMS && (q.op == OP_RANK || q.op == OP_SELECT) && test_mode && scan_en) begin
+      dir_owed[s]--;
+      dir_last_visible[s] = v;
+      return;
+    end
     if ($isunknown({q_rsp_err, q_rsp_data})) fail($sformatf("response tag %0d has unknown bits", q.tag));
     if (s >= STREAMS) begin
       if (q_rsp_err !== 1'b1 || data !== 0)
@@ -819,7 +953,7 @@ module bochnia_rid_tb;
     #(2 * scan_period_ns);
   endtask
 
-  task automatic capture_traffic(int cycles);
+  task automatic mode_traffic(int cycles);
     longint stop;
     stream_gap_pct = 10;
     query_gap_pct = 20;
@@ -851,6 +985,8 @@ module bochnia_rid_tb;
   endtask
 
   task automatic run_modes();
+    zero_checks = 1'b1;
+    scan_on = 1'b1;
     set_ports(0);
     for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 4, 0);
     settle();
@@ -862,7 +998,7 @@ module bochnia_rid_tb;
     capture_steps = 1'b1;
     #(scan_period_ns);
     scan_on = 1'b1;
-    capture_traffic(1500);
+    mode_traffic(1500);
     stop_clocks();
     capture_steps = 1'b0;
     #(scan_period_ns);
@@ -892,6 +1028,7 @@ module bochnia_rid_tb;
     resets++;
     #(scan_period_ns);
     clk_on = 1'b1;
+    scan_on = 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);
 
     // release ahead of the falling edge, where the first offer is driven
@@ -902,6 +1039,26 @@ module bochnia_rid_tb;
     settle();
     for (int i = 0; i < 40; i++) push_random_query();
     wait_queries();
+  endtask
+
+  // shift mode at RTL, which has no scan multiplexers, so each group's pulse moves its flops one functional step
+  task automatic run_stagger();
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_steps = 1'b1;
+    scan_rise_mark = -NEVER;
+    last_outputs = top_outputs();
+    edge_checks = 1'b1;
+    scan_checks = 1'b1;
+    watchdog = cycle + 3000;
+    #(scan_period_ns);
+    clk_on = 1'b1;
+    scan_follow = 1'b1;
+    mode_traffic(800);
+    $display("stagger: %0d group-0 pulses changed the outputs, %0d scan_out compares", pulse_changes, scan_compares);
+    if (pulse_changes == 0) fail("no top output changed at a group-0 pulse");
+    if (scan_compares == 0) fail("scan_out never compared");
   endtask
 
   task automatic run_random();
@@ -1180,6 +1337,14 @@ module bochnia_rid_tb;
     scan_en = 1'b0;
     scan_in = '0;
     capture_steps = 1'b0;
+    shift_steps = 1'b0;
+    edge_checks = 1'b0;
+    scan_checks = 1'b0;
+    zero_checks = 1'b0;
+    pulse_changes = 0;
+    scan_compares = 0;
+    clk_rises = 0;
+    scan_rise_mark = 0;
     clk_on = 1'b1;
     scan_on = 1'b0;
     foreach (str_valid[s]) begin
@@ -1257,6 +1422,7 @@ module bochnia_rid_tb;
       "fourslice": run_fourslice();
       "middle": run_middle();
       "frontrow": run_frontrow();
+      "stagger": run_stagger();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_done_all();

@@ -56,6 +56,7 @@ step top_equivalence 3600 make eq-top
 # the checks above, each on a bad input
 step check_negatives 1200 make check-negative
 step shift_negatives 1200 make shift-negative
+step bench_negatives 1200 sh tests/checks/bench_negative.sh
 step ir_sum_cases 300 make ir-sum-cases
 
 echo "$passed passed, $failed failed"

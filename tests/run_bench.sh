@@ -88,6 +88,8 @@ if build top bochnia_rid_tb tb/bochnia_rid_tb.sv; then
   done
   run top bochnia_rid_tb +test=random +seed=1
   run top bochnia_rid_tb +test=random +seed=2
+  run top bochnia_rid_tb +test=stagger
+  run top bochnia_rid_tb +test=stagger +seed=3
   total top
 fi
 
