@@ -77,9 +77,7 @@ from = ["*"]
 to = ["u_scan_ports.scan_out"]
 reason = "the scan-out registers on scan_clk take only the chains' last flops, which change in shift mode 1.4 to 7.6 ns after a scan_clk edge; the shift simulation tests them"
 
-# the slices' SRAM power comes with each slice from its own sign-off run
-[power]
-mode = "func"
+# the slices' SRAM power comes with each slice from its own sign-off run, and power runs in the first mode (func)
 
 [[timing.port]]
 name = "str*"

@@ -1306,6 +1306,82 @@ module bochnia_rid_tb;
     end
   endtask
 
+  // random-fill shift
+  // the top's chains are 6,810 flops long, so the measured periods start once each flop has taken scan data
+  int fill_periods = 7000;
+  localparam int SHIFT_PERIODS = 2000;
+
+  task automatic run_shiftfill();
+    set_ports(0);
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 20, 0);
+    settle();
+    for (int i = 0; i < 20; i++) push_random_query();
+    wait_queries();
+
+    // the bench steps on every clk edge in shift, about 14 a period
+    checks_from = NEVER;
+    watchdog = cycle + 15 * (fill_periods + SHIFT_PERIODS) + 20000;
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(scan_period_ns);
+    clk_on = 1'b1;
+    scan_on = 1'b1;
+    for (int k = 0; k < fill_periods + SHIFT_PERIODS; k++) begin
+      @(negedge scan_clk);
+      if (k == fill_periods) $display("FIGURE shift_fill_ns %0.1f", $realtime);
+      scan_in = {$urandom, $urandom};
+      foreach (str_data[s]) str_data[s] = {16{$urandom}};
+      q_req_slice = 3'($urandom);
+      q_req_op = 2'($urandom);
+      q_req_arg = $urandom;
+      q_req_tag = 8'($urandom);
+      // a four-state run of the netlist carries X until the chains are full
+      if (k >= fill_periods) begin
+        logic [STREAMS-1:0] ready;
+        logic [PORTS-1:0] valid;
+        foreach (str_ready[s]) ready[s] = str_ready[s];
+        foreach (wp_valid[p]) valid[p] = wp_valid[p];
+        if ($isunknown({ready, valid, q_req_ready, q_rsp_valid, scan_out}))
+          fail($sformatf("unknown ready, valid or scan output in shift period %0d", k));
+        foreach (wp_valid[p])
+          if (wp_valid[p] && $isunknown({wp_addr[p], wp_strb[p]})) fail($sformatf("unknown wp%0d line in shift period %0d", p, k));
+        if (q_rsp_valid && $isunknown({q_rsp_tag, q_rsp_data, q_rsp_err}))
+          fail($sformatf("unknown response in shift period %0d", k));
+      end
+    end
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+
+    // back to func under reset, with rst_n low before the first clk edge
+    stop_clocks();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    scan_in = '0;
+    foreach (str_data[s]) str_data[s] = '0;
+    clear_traffic();
+    clear_books(cycle + 1);
+    reset_fall = cycle;
+    reset_rise = cycle + RESET_CYCLES;
+    checks_from = reset_rise;
+    resets++;
+    #(scan_period_ns);
+    clk_on = 1'b1;
+    scan_on = 1'b1;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * (0.05 + 0.4 * ($urandom % 1000) / 1000.0));
+    rst_n = 1'b1;
+    wait_cycles(RESET_CYCLES + 20);
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 8, 3);
+    settle();
+    for (int s = 0; s < STREAMS; s++) begin
+      push_query(s, OP_STATUS, 0);
+      push_query(s, OP_RANK, 0);
+    end
+    for (int i = 0; i < 40; i++) push_random_query();
+    wait_queries();
+  endtask
+
   // end of run
 
   task automatic finish_run();
@@ -1401,6 +1477,8 @@ module bochnia_rid_tb;
     end
     if ($value$plusargs("corrupt=%d", corrupt)) begin
     end
+    if ($value$plusargs("fill_periods=%d", fill_periods)) begin
+    end
     void'($urandom(seed));
     model = new(LANES);
     clear_books(0);
@@ -1423,6 +1501,7 @@ module bochnia_rid_tb;
       "middle": run_middle();
       "frontrow": run_frontrow();
       "stagger": run_stagger();
+      "shiftfill": run_shiftfill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_done_all();

@@ -773,6 +773,74 @@ module rid_slice_tb;
     wait_queries();
   endtask
 
+  // random-fill shift
+  // every chain is about 2,330 flops long, so the measured cycles start once each flop has taken scan data
+  int fill_cycles = 2500;
+  localparam int SHIFT_CYCLES = 2000;
+
+  task automatic drive_shift_inputs();
+    scan_in = 6'($urandom);
+    str_data = {16{$urandom}};
+    qi_op = 2'($urandom);
+    qi_arg = $urandom;
+    qi_tag = 8'($urandom);
+  endtask
+
+  task automatic run_shiftfill();
+    drain_mode = 0;
+    push_job(4'd1, 1'b1, 40, 0);
+    push_job(4'd1, 1'b0, 20, 6);
+    settle();
+    queries_over_dir(5);
+    wait_queries();
+
+    // the port registers hold scan data from the first pulse, so the bench stops checking them and offers nothing
+    running = 1'b0;
+    clear_bench();
+    str_valid = 1'b0;
+    qi_valid = 1'b0;
+    dr_ready = 1'b0;
+    set_mode(1'b1, 1'b1);
+    for (int n = 0; n < fill_cycles + SHIFT_CYCLES; n++) begin
+      if (n == fill_cycles) $display("FIGURE shift_fill_ns %0.1f", $realtime);
+      drive_shift_inputs();
+      // a four-state run of the netlist carries X until the chains are full
+      if (n >= fill_cycles) begin
+        if ($isunknown({str_ready, dr_valid, qi_ready, qo_valid, scan_out}))
+          fail($sformatf("unknown ready, valid or scan output in shift cycle %0d", n));
+        if (dr_valid && $isunknown({dr_mask, dr_addr, dr_last})) fail($sformatf("unknown chunk in shift cycle %0d", n));
+        if (qo_valid && $isunknown({qo_tag, qo_data, qo_err})) fail($sformatf("unknown response in shift cycle %0d", n));
+      end
+      cycle++;
+      @(stepped);
+    end
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+
+    // back to func mode with the clock stopped, then the reset that the scan data needs
+    rst_req = 1'b0;
+    rst_n = 1'b0;
+    str_data = '0;
+    scan_in = '0;
+    set_mode(1'b0, 1'b0);
+    running = 1'b1;
+    wait_cycles(3);
+    push_job(4'd1, 1'b1, 3, 0);
+    push_query(OP_RANK, 0);
+    push_query(OP_STATUS, 0);
+    wait_cycles(1);
+    rst_req = 1'b1;
+    offer_check = 1;
+    wait_queries();
+    settle();
+    queries_over_dir(5);
+    wait_queries();
+    push_job(4'd1, 1'b1, 30, 0);
+    push_job(4'd1, 1'b0, 12, 6);
+    settle();
+    queries_over_dir(10);
+    wait_queries();
+  endtask
+
   // end of run
 
   task automatic finish_run();
@@ -838,6 +906,8 @@ module rid_slice_tb;
     end
     if ($value$plusargs("corrupt=%d", corrupt)) begin
     end
+    if ($value$plusargs("fill_cycles=%d", fill_cycles)) begin
+    end
     void'($urandom(seed));
     model = new(LANES);
     watchdog = (test_name == "query") ? 80000 : 40000;
@@ -858,6 +928,7 @@ module rid_slice_tb;
       "reset": run_reset();
       "random": run_random();
       "modes": run_modes();
+      "shiftfill": run_shiftfill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

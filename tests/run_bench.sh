@@ -78,6 +78,7 @@ if build slice rid_slice_tb tb/rid_slice_tb.sv; then
   done
   run slice rid_slice_tb +test=random +seed=1
   run slice rid_slice_tb +test=random +seed=2
+  run slice rid_slice_tb +test=shiftfill
   total slice
 fi
 
