@@ -365,12 +365,67 @@ M8 and M9 carry power from a checkerboard of VDD and VSS bumps at a 50 um
 pitch, so each rail's bumps are 70.7 um apart (DR-11). Via stacks join the
 mesh to the slices' M5 straps.
 
+The bump array covers the whole outline, with its outer rows and columns
+about 22 um inside the die edge, so the strip along the south edge is fed
+from bumps above it. On the 594 x 347 um die that gives 84 bumps, 42 for
+each rail, and at the dense workload's 835 mW each bump carries about
+28 mA. Each bump's pin covers every M9 strap of its net under the 16 um
+pad.
+
+.. table:: Grid layers
+
+   ========= ============================================ ==================================
+   layer     straps                                       reason
+   ========= ============================================ ==================================
+   M1, M2    rails on the cell rows
+   M5        0.12 um, VDD and VSS every 5.4 um            two of each net in a 10 um channel
+   M8        2.0 um, VDD and VSS 1.04 um apart            widest strap of the layer, and the
+                                                          wide-metal spacing of 1.0 um
+   M9        as M8, vertical                              as M8
+   ========= ============================================ ==================================
+
+M8 and M9 have 0.40 ohm a square in the sign-off extraction, so a mesh that
+covers a third of each layer for each net gives about 1.2 ohm a square in
+each direction. The first mesh (1.6 um straps every 10 um, bump rows 41 um
+from the south edge, one strap under each pad) dropped 7.3% on the top's
+layout of run 015. An analysis of the same placement with each grid and
+the powers of that run, made while the layout was redone, gave 6.9% for the
+first grid and 1.2% for this one (estimates, run 016).
+
 The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
 0.7 V) at the workload's own power. The drops of the two levels add, so the
 limit is shared out: the top may drop 1.6% (11.2 mV) at any node, slice pins
 included, and a slice 0.8% (5.6 mV) below its pins (DR-10). Both hold for the
 dense workload and for random-fill shift. SRAM power for IR is 2.0 mW for an
 active 128x64, 2.8 mW for an active 256x128 and 0.02 mW for an idle one.
+
+Each level has a power configuration for each workload. The dense one
+(``signoff/rid_slice.toml``, ``signoff/bochnia_rid.toml``) runs the bench's
+dense workload in func mode at 714 ps with the SRAMs active. The shift one
+(``signoff/rid_slice-shift.toml``, ``signoff/bochnia_rid-shift.toml``) runs
+the bench's ``shiftfill`` run in shift mode: after a reset, random data
+enters every chain and every data input at one shift pulse every 10 ns,
+with the SRAMs idle. Power is counted once the chains are full, for 2,000
+pulses from the 2,500th on at the slice (chains of 2,327 flops) and for
+2,000 ``scan_clk`` periods from the 7,000th on at the top (chains of 6,810
+flops). The fill lengths must grow with the chains. At the top each slice
+counts with the power of its own shift run, which the top's configuration
+states by hand. The IR sum adds the two levels' drops for each
+configuration.
+
+.. table:: Slice power and drop by configuration (sign-off runs, layout of run 012)
+
+   ============== =========== ========== ==========
+   configuration  power       VDD drop   VSS drop
+   ============== =========== ========== ==========
+   dense          111.7 mW    0.262%     0.359%
+   shift          11.3 mW     0.020%     0.026%
+   ============== =========== ========== ==========
+
+The sign-off command adds the SRAM figures to the power that the macros'
+Liberty gives for their clock pins and leakage (0.67 mW for a 128x64 and
+0.40 mW for a 256x128 at the shift rate), so both configurations overstate
+the SRAMs' share.
 
 Measurement
 -----------

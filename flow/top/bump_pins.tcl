@@ -1,30 +1,25 @@
 # supply pins at the bumps
-# each bump becomes a pin of its net on the M9 strap of that net beside it, 16 um long like the bump's pad, so the
-# grid is fed where the package feeds it
+# each bump becomes a pin of its net on every M9 strap of that net under its 16 um pad, so the grid is fed where the
+# package feeds it
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set tech_m9 [[ord::get_db_tech] findLayer M9]
-set pad_length 16.0
+set pad_size 16.0
 
-proc strap_near {net x layer} {
-    set best {}
-    set best_distance 1e30
+proc straps_under {net x1 x2 layer} {
+    set found {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne $layer} continue
-            set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
-            set distance [expr {abs($center - $x)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $box
-            }
+            if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+            if {[$box xMin] >= $x1 && [$box xMax] <= $x2} { lappend found $box }
         }
     }
-    list $best $best_distance
+    return $found
 }
 
 set channel [open $::env(BUMPS)]
 set pins 0
+set boxes 0
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} continue
     if {![regexp {^(VDD|VSS) ([0-9.]+) ([0-9.]+)$} $line -> name x y]} { error "bumps: cannot read '$line'" }
@@ -36,14 +31,19 @@ foreach line [split [read $channel] "\n"] {
         $bterm setIoType INOUT
         $bterm setSpecial
     }
-    lassign [strap_near $net [expr {$x * $micron}] $tech_m9] strap distance
-    if {$strap eq "" || $distance > 3.0 * $micron} { error "bumps: no $name strap on M9 within 3 um of $x $y" }
-    set y1 [expr {round(($y - $pad_length / 2) * $micron)}]
-    set y2 [expr {round(($y + $pad_length / 2) * $micron)}]
+    set x1 [expr {round(($x - $pad_size / 2) * $micron)}]
+    set x2 [expr {round(($x + $pad_size / 2) * $micron)}]
+    set y1 [expr {round(($y - $pad_size / 2) * $micron)}]
+    set y2 [expr {round(($y + $pad_size / 2) * $micron)}]
+    set straps [straps_under $net $x1 $x2 $tech_m9]
+    if {![llength $straps]} { error "bumps: no $name strap on M9 under the pad at $x $y" }
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $tech_m9 [$strap xMin] [expr {max($y1, [$strap yMin])}] [$strap xMax] [expr {min($y2, [$strap yMax])}]
+    foreach strap $straps {
+        odb::dbBox_create $bpin $tech_m9 [$strap xMin] [expr {max($y1, [$strap yMin])}] [$strap xMax] [expr {min($y2, [$strap yMax])}]
+        incr boxes
+    }
     $bpin setPlacementStatus FIRM
     incr pins
 }
 close $channel
-puts "bumps: $pins supply pins on M9"
+puts "bumps: $pins supply pins on M9, $boxes strap pieces"

@@ -4,10 +4,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps
-# VDD and VSS alternate at a 50 um pitch, centred on the die
+# VDD and VSS alternate at a 50 um pitch over the whole outline, so that the bands along the edges are fed from bumps above them
 set bump_pitch 50.0
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows [expr {int($die_height / $bump_pitch)}]
+set bump_columns [expr {int(round($die_width / $bump_pitch))}]
+set bump_rows [expr {int(round($die_height / $bump_pitch))}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set bump_file [open $::env(BUMPS) w]
@@ -21,19 +21,18 @@ for {set i 0} {$i < $bump_columns} {incr i} {
 close $bump_file
 
 # mesh
-# a VDD and a VSS strap lie 2.5 um either side of every bump row and column, so each bump has a strap of its own net under it
-set mesh_width 1.6
-set mesh_pitch 10.0
-proc mesh_offset {bump origin pitch} {
-    set first [expr {$bump - 2.5 - $origin}]
-    expr {$first - $pitch * floor($first / $pitch)}
-}
+# M8 and M9 straps are 2.0 um wide, the layers' widest, with VDD and VSS 1.04 um apart for the wide-metal spacing, so
+# each net covers a third of both layers
+set mesh_width 2.0
+set mesh_spacing 1.04
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+set core_strap_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 10.8 -offset 2.4 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $bump_y0 $core_margin $mesh_pitch] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [mesh_offset $bump_x0 $core_margin $mesh_pitch] -starts_with POWER
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch $core_strap_pitch -offset 2.4 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # the default cut spacing of the V6 and V8 arrays breaks the deck's rules, so both get a wider cut pitch
