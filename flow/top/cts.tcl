@@ -36,49 +36,19 @@ for {set group 0} {$group < 3} {incr group} {
     set mux_out [[$block findInst u_gmux$group.u_nand_out] findITerm Y]
     lappend group_nets [[$mux_out getNet] getName]
 }
+# the trunks to the far columns run up to 500 um, so cells stand at most 60 um apart: a trunk of cells keeps the
+# groups in step at every corner, where one of long wires ran 165 ps later on the global routes than on the
+# placement's estimate
 clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -max_skew 30 -max_slew 45 -no_gate_clones
+    -max_skew 30 -max_slew 45 -no_gate_clones -distance_between_buffers 60
 
 # group balance
 # delay buffers right behind the faster muxes bring every group's slice clock pins to the latest group's arrival,
 # which holds for clk, scan_clk and the shift pulses alike
 set_propagated_clock [all_clocks]
-proc group_arrival {group} {
-    set latest 0.0
-    foreach slice [list [expr {2 * $group}] [expr {2 * $group + 1}]] {
-        set arrival [get_property [get_pins u_slice$slice/clk] arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    return $latest
-}
-proc balance_groups {} {
-    set block [ord::get_db_block]
-    set micron [$block getDbUnitsPerMicron]
-    estimate_parasitics -placement
-    set arrivals {}
-    for {set group 0} {$group < 3} {incr group} {
-        lappend arrivals [group_arrival $group]
-    }
-    set target [tcl::mathfunc::max {*}$arrivals]
-    puts [format "cts: group arrivals at the slice clock pins %.1f %.1f %.1f ps" {*}$arrivals]
-    for {set group 0} {$group < 3} {incr group} {
-        set mux_out [[$block findInst u_gmux$group.u_nand_out] findITerm Y]
-        set added 0
-        while {$target - [group_arrival $group] > 6.0} {
-            if {$added == 60} { error "cts: group $group still early after 60 buffers" }
-            lassign [[$mux_out getInst] getLocation] x y
-            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [[$mux_out getNet] getName] \
-                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-                -buffer_name group${group}_delay -net_name group${group}_delay
-            incr added
-            estimate_parasitics -placement
-        }
-        puts [format "cts: group %d arrival %.1f ps after %d delay buffers" $group [group_arrival $group] $added]
-    }
-    detailed_placement
-}
-balance_groups
+source flow/top/balance.tcl
+balance_groups placement
 
 # scan clock
 # the scan port registers are balanced against the groups behind the muxes, so that capture and shift paths
@@ -103,7 +73,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # the scan_clk tree moves the group arrivals a little, so the balance is made again
-balance_groups
+balance_groups placement
 report_clock_latency -digits 1
 
 write_db $::env(OUT_DB)

@@ -13,12 +13,9 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# hold is repaired after the global route, once the groups are balanced on routed trunks: hold cells placed on
+# the placement's estimate stood up to 50 ps past need at FF there, and cost setup on the port paths
 repair_timing -setup
-detailed_placement
-
-# hold margin for the gap between estimated and extracted wires
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

@@ -43,7 +43,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || [llength $drc_nets]} {
         lappend checks -hold
     }
     if {[llength $checks]} {
+        unset_dont_use {HB*xp67_ASAP7*}
         repair_timing {*}$checks -hold_margin 5 -skip_cell_moves
+        set_dont_use {HB*xp67_ASAP7*}
     }
 
     set locked {}

@@ -13,8 +13,21 @@ global_route -congestion_report_file $::env(CONGESTION_REPORT) -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# group balance on the global routes, ahead of the repairs that take the groups' skew as given
+source flow/top/balance.tcl
+balance_groups global_routing
+report_clock_latency -digits 1
+
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 5
+repair_timing -setup
+
+# hold margin for the gap between global routes and extraction
+# the delay cells are freed for hold repair alone, because a port path wants about 90 ps at SS, which one or two of
+# them give in place of four buffers
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 global_route -end_incremental
 

@@ -18,8 +18,9 @@ TOP_LAYOUT_LIBS = $(call ss_libs,$(LAYOUT_VTS)) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SETTINGS = $(PLATFORM_DIR) $(TECH_LEF) $(SC_LEFS) $(TOP_LAYOUT_LIBS) density=$(TOP_PLACE_DENSITY) utilization=$(TOP_ROW_UTILIZATION)
 TOP_FLOW_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl
 TOP_PLACE_DENSITY ?= 0.72
-# the channels keep room for the boundary fences and repeaters, so the strip is sized for rows at 53%
-TOP_ROW_UTILIZATION ?= 0.53
+# the channels keep room for the boundary fences and repeaters, and the strip for the write ports' line multiplexers,
+# so the strip is sized for rows at 45%
+TOP_ROW_UTILIZATION ?= 0.45
 TOP_LAYOUT_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" \
 	MACRO_LEFS="$(TOP_SLICE_LEF)" LIB_FILES="$(TOP_LAYOUT_LIBS)" FLOW_SDC=$(TOP_FLOW_SDC) \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) ROW_UTILIZATION=$(TOP_ROW_UTILIZATION)
@@ -60,7 +61,7 @@ TOP_TIMED_ENV = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 cts-top: $(TOP_DIR)/cts.odb report-top-cts
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.stamp FORCE
-	$(call stamp,$< flow/top/cts.tcl flow/top/cts_repair.tcl,$(TOP_FAST_LIBS))
+	$(call stamp,$< flow/top/cts.tcl flow/top/balance.tcl flow/top/cts_repair.tcl,$(TOP_FAST_LIBS))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
 	$(TOP_LAYOUT_ENV) DESIGN_DB=$(TOP_DIR)/place.odb OUT_DB=$(TOP_DIR)/cts_tree.odb \
@@ -72,7 +73,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
 groute-top: $(TOP_DIR)/groute.odb report-top-groute
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.stamp FORCE
-	$(call stamp,$< flow/top/groute.tcl,)
+	$(call stamp,$< flow/top/groute.tcl flow/top/balance.tcl,)
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp $(TOP_DIR)/cts.odb
 	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/groute.def OUT_GUIDES=$(TOP_DIR)/groute.guide \
