@@ -17,7 +17,15 @@ report_worst_slack -min -digits 1
 # group balance on the global routes, ahead of the repairs that take the groups' skew as given
 source flow/top/balance.tcl
 balance_groups global_routing
-report_clock_latency -digits 1
+
+# port registers on the mean clock arrival, which the port budgets count from
+source flow/top/port_clocks.tcl
+global_route -start_incremental
+align_port_registers global_routing
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 global_route -start_incremental
 repair_timing -setup

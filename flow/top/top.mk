@@ -73,7 +73,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
 groute-top: $(TOP_DIR)/groute.odb report-top-groute
 
 $(TOP_DIR)/groute.stamp: $(TOP_DIR)/cts.stamp FORCE
-	$(call stamp,$< flow/top/groute.tcl flow/top/balance.tcl,)
+	$(call stamp,$< flow/top/groute.tcl flow/top/balance.tcl flow/top/port_clocks.tcl,)
 
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.stamp $(TOP_DIR)/cts.odb
 	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/groute.def OUT_GUIDES=$(TOP_DIR)/groute.guide \
