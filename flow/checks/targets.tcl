@@ -331,6 +331,7 @@ set scan_pattern {^SDFH}
 set flop_pattern {^(SDF|DFF)}
 set latch_pattern {^DLL}
 set repeater_pattern {^(BUF|INV|HB|CKINV)}
+set enable_gate_pattern {^(AND2|OR2|NAND2|NOR2)x}
 set end_pattern [expr {$level eq "top" ? {u_scan_ports.*} : {}}]
 
 # scan elements that a net reaches through repeaters, at the least depth that has any
@@ -361,6 +362,12 @@ proc scan_sinks {net output} {
                 } elseif {[regexp $::repeater_pattern $master]} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                } elseif {[regexp $::enable_gate_pattern $master] && $pin in {A B}} {
+                    # the scan_en gate ahead of a scan_out register passes the chain while scan_en is high
+                    set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+                    if {[$other getNet] ne "NULL" && [string match scan_en* [enable_source [$other getNet]]]} {
+                        lappend next [output_net $inst]
                     }
                 }
             }
