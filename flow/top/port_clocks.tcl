@@ -83,15 +83,21 @@ proc align_port_registers {estimate} {
     set micron [$block getDbUnitsPerMicron]
     estimate_parasitics -$estimate
     set mean [mean_register_arrival]
+    # in capture mode scan_clk reaches the registers through the muxes' scan inputs, later than clk through their
+    # func inputs by this much
+    set scan_offset [expr {[get_property [get_pins u_gmux0.u_nand_capture/A] arrival_max_rise] \
+        - [get_property [get_pins u_gmux0.u_nand_fsel/A] arrival_max_rise]}]
+    puts [format "ports: scan_clk reaches the group muxes %.1f ps after clk" $scan_offset]
     set groups [dict create]
     set count 0
     foreach inst [port_registers] {
         set clock [$inst findITerm CLK]
         set pin [get_pins [$inst getName]/CLK]
         set arrival [get_property $pin arrival_max_rise]
+        set target [expr {[string match u_scan_ports.* [$inst getName]] ? $mean + $scan_offset : $mean}]
         incr count
-        if {$mean - $arrival > 15.0} {
-            dict lappend groups [[$clock getNet] getName] [list $inst $arrival]
+        if {$target - $arrival > 15.0} {
+            dict lappend groups [[$clock getNet] getName] [list $inst $arrival $target]
         }
     }
     puts [format "ports: %d port registers, mean clock arrival %.1f ps, %d leaf nets with early ones" \
@@ -99,7 +105,8 @@ proc align_port_registers {estimate} {
     set added 0
     dict for {net members} $groups {
         set arrivals [lmap member $members { lindex $member 1 }]
-        set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set targets [lmap member $members { lindex $member 2 }]
+        set early [expr {([tcl::mathop::+ {*}$targets] - [tcl::mathop::+ {*}$arrivals]) / [llength $arrivals]}]
         set buffers [expr {max(1, int(round($early / 20.0)))}]
         set xs [lmap member $members { lindex [[lindex $member 0] getLocation] 0 }]
         set ys [lmap member $members { lindex [[lindex $member 0] getLocation] 1 }]
@@ -118,7 +125,8 @@ proc align_port_registers {estimate} {
     set spread {}
     set mean [mean_register_arrival]
     foreach inst [port_registers] {
-        lappend spread [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+        set target [expr {[string match u_scan_ports.* [$inst getName]] ? $mean + $scan_offset : $mean}]
+        lappend spread [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $target}]
     }
     puts [format "ports: port registers from %.1f to %.1f ps of the mean" [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 }

@@ -92,7 +92,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp $(TOP_DIR)/groute.odb
 # final database, netlist and parasitics, and the GDS with the slices' own layouts in place of their abstracts
 TOP_SLICE_GDS ?= build/rid_slice/final.gds
 
-# routed ECO: the last setup and hold misses and the nets under router violations
+# routed ECO: hold cells with hold to spare on the paths that miss setup step down a size
 eco-top: $(TOP_DIR)/eco.odb report-top-eco
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.stamp FORCE
@@ -106,9 +106,8 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
 
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-# the final stage reads the routed database, because the routed ECO's hold buffers crowd the inner write ports and
-# left more router violations than they mended (run 015); TOP_FINAL_FROM=eco takes the ECO's database instead
-TOP_FINAL_FROM ?= route
+# the final stage reads the ECO's database; TOP_FINAL_FROM=route takes the routed one instead
+TOP_FINAL_FROM ?= eco
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).stamp FORCE
 	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,$(TOP_FINAL_FROM))
