@@ -38,8 +38,7 @@ step four_state 600 sh tools/four_state.sh
 
 # flow at full size, as far as each level goes
 step slice_flow 3600 make THREADS="$threads" ci-slice
-# the top's flow runs on 8 threads, the count of its recorded layouts, so that CI repeats them exactly
-step top_flow 14400 make THREADS=8 ci-top
+step top_flow 14400 make THREADS="$threads" ci-top
 
 # constraints and taps on the placed databases
 step slice_early 1800 signoff run signoff/rid_slice.toml -j "$threads" --early build/rid_slice/place.def --out build/signoff/ci_slice_early

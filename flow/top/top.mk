@@ -158,3 +158,7 @@ $$(TOP_DIR)/$(1).%.rpt: $$(TOP_DIR)/$(1)_report.stamp $$(TOP_DIR)/$(1).odb
 		$$(call layout,flow/top/report.tcl,$$(TOP_DIR)/$(1).$$*.log)
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_reports,$(stage))))
+
+# the top's layout runs on a fixed thread count, so that any make repeats its recorded layouts exactly
+TOP_THREADS := 8
+$(addprefix $(TOP_DIR)/,synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb): THREADS = $(TOP_THREADS)
