@@ -27,7 +27,7 @@ slices, worked on a cycle model of the plan.
    DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,  ``tests/shift`` stagger bench at RTL; shift
           ``scan_en``, so every group saw every ``clk`` pulse, and its              own reset synchronizer, test enables tied low.                   simulation of the routed top through all 42 chains,
           flops in a group-0 chain clocked themselves.                                                                                               one pulse a group in every window at 0, 2.5 and 5.0
-                                                                                                                                                     ns (passes, run 015); stagger offsets at the flops
+                                                                                                                                                     ns (passes, runs 015 and 017); stagger offsets at the flops
                                                                                                                                                      (pass at SS and FF, run 015)
    DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's    top bench ``test=reset``; slice bench
           cycle 2 while slice 1's pipelined reset lasted longer, so a word          last reset stage, ``q_req_ready`` waits for every slice, and the ``test=reset``
@@ -45,9 +45,9 @@ slices, worked on a cycle model of the plan.
           ns.                                                                                                                                        ``scan_clk`` edge swept over six phases of ``clk``
                                                                                                                                                      (passes, run 015)
    DR-10  A slice at 2.3% drop under a top at 2.3% passes both levels and  medium   The limit is shared: top 1.6%, slice 0.8%, at the workload's own sign-off IR at each level (slice 0.36%, run 012;
-          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, run 015) and the project's sum (run 015)
+          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, runs 015 and 017) and the project's sum (run 015)
    DR-11  VDD and VSS bumps each at 50 um in a checkerboard put a rail's   low      Bumps alternate at a 50 um pitch, so each rail's bumps are 70.7  the top's grid (``flow/top/pdn.tcl``) with a supply
-          bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR run (run 015)
+          bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR runs (runs 015 and 017)
    R2-1   A job whose ID count is a multiple of ``L`` ends on a full chunk high     ``dr_last`` on the drain port. The line assembler flushes on it. slice bench checks one ``dr_last`` per job; top
           that looks like mid-job, so the line assembler keeps its last 12          A job whose last row was sent before the job ended gets an empty bench checks every ID is written
           IDs for ever when no other job follows.                                   chunk with ``dr_last``.

@@ -258,6 +258,17 @@ to the latest group's arrival. That balance lies after the muxes, so it
 holds for ``clk``, ``scan_clk`` and the shift pulses alike. The ``scan_clk``
 tree to the scan port registers is balanced against the groups.
 
+The trunks to the far columns run up to 500 um, so the group trees keep
+their cells at most 60 um apart. A trunk of long wires ran 165 ps later on
+the global routes than on the placement's estimate (run 016), while one of
+cells tracks it and keeps the groups in step at both corners. The groups
+are balanced again on the global routes, before hold is repaired. The port
+budgets count from the mean clock arrival at the registers, and the
+registers on port paths must lie within 30 ps of it, so delay buffers
+ahead of the early leaves' port registers bring them to the mean (the scan
+port registers to the mean plus the lead of ``clk`` over ``scan_clk`` at
+the muxes, which capture mode sees).
+
 Scan
 ----
 

@@ -31,5 +31,6 @@ area leaves out fillers and SRAMs.
    013-top-port-groups              2026-12-26 60e8e03 + flow edits                       top   clock tree                 -2.8   -47.5  -106.5        n/a      n/a   n/a
    014-top-detailed-route           2026-12-26 f1329c1 + flow edits                       top   detailed route             -63.2  -4,295 -92.6         3,927    3,749 31,984
    015-top-signoff                  2026-12-26 f1329c1 + flow edits                       top   sign-off, stopped in DRC   -52.9  -2,546 -103.8        3,927    3,749 31,984
-   016-top-grid-and-hold            2026-12-26 bb93edc                                    top   detailed route             -113.2 -193k  -4.6          740      0     30,847
+   016-top-grid-and-hold            2026-12-26 bb93edc                                    top   detailed route             -113.2 -193k  -136.9        740      0     30,847
+   017-top-port-clocks-and-eco      2026-12-26 cde58b3                                    top   routed ECO, sign-off       -69.8  -106k  -50.4         583      0     30,914
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========

@@ -15,3 +15,9 @@ rid_slice,setup_slack_ns,0.021416
 rid_slice,synth_cells,58329
 rid_slice,timed_endpoints,101415
 rid_slice,wire_length_um,537846
+bochnia_rid-shift,power_mw,91.841
+bochnia_rid-shift,ir_drop_pct,0.315
+bochnia_rid-shift,ir_drop_mv,2.208
+rid_slice-shift,power_mw,11.3363
+rid_slice-shift,ir_drop_pct,0.0263
+rid_slice-shift,ir_drop_mv,0.184
