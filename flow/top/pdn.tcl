@@ -40,8 +40,49 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
-# the slice keeps its grid on M5 straps, so via stacks join them to the M8 straps and leave M6 and M7 to the signals
-define_pdn_grid -name slices -macro -cells rid_slice -voltage_domains CORE -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+# The slices keep their grid on M5 straps, 0.12 um wide and about 124 um long, each of which carries about 1.8 mA
+# at the dense workload, so the top feeds them along their length. Over each slice, M6 straps cross all its M5
+# straps every 0.72 um (a VDD and VSS pair, 0.288 um wide, 80% of the layer) and M7 straps take the current up to
+# the M8 mesh. The back row's M6 and M7 carry no signals (run 017), so its M7 straps are dense too (0.544 um every
+# 1.36 um, 80%); over the front row the back row's signals cross on M7 and take about a third of its tracks, so its
+# M7 straps take 40% (0.544 um every 2.72 um) and leave the rest to them. The top's IR analysis loads each slice at
+# the middle of its supply pins, so the M6 pair is centred on that line, and neither rail is favoured there.
+set slice_m6_pitch 0.72
+set slice_m6_width 0.288
+set slice_rows [dict create back {} front {}]
+set slice_middle {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] + [$box yMax] > [[[ord::get_db_block] getDieArea] yMax] ? "back" : "front"}]
+    dict lappend slice_rows $row [$inst getName]
+    if {$slice_middle eq ""} {
+        set micron [[ord::get_db_block] getDbUnitsPerMicron]
+        set low 1e30
+        set high -1e30
+        foreach mpin [[$master findMTerm VDD] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set low [expr {min($low, [$shape yMin])}]
+                set high [expr {max($high, [$shape yMax])}]
+            }
+        }
+        set slice_middle [expr {($low + $high) / 2.0 / $micron}]
+    }
+}
+# the VDD strap of the pair lies a quarter pitch below the middle, the VSS strap a quarter pitch above it
+set slice_m6_offset [expr {fmod($slice_middle - $slice_m6_pitch / 4.0, $slice_m6_pitch)}]
+puts [format "pdn: slice supply pins centred %.3f um above the slice's edge, M6 offset %.3f um" $slice_middle $slice_m6_offset]
+foreach {row m7_pitch} {back 1.36 front 2.72} {
+    if {![llength [dict get $slice_rows $row]]} { error "pdn: no slice in the $row row" }
+    define_pdn_grid -name ${row}_row -macro -instances [dict get $slice_rows $row] -voltage_domains CORE \
+        -halo [list $halo $halo $halo $halo]
+    add_pdn_stripe -grid ${row}_row -layer M6 -width $slice_m6_width -pitch $slice_m6_pitch -offset $slice_m6_offset \
+        -starts_with POWER
+    add_pdn_stripe -grid ${row}_row -layer M7 -width 0.544 -pitch $m7_pitch -offset 0.5 -starts_with POWER
+    add_pdn_connect -grid ${row}_row -layers {M5 M6} -cut_pitch 0.078
+    add_pdn_connect -grid ${row}_row -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid ${row}_row -layers {M7 M8} -cut_pitch 0.078
+}
 
 pdngen
