@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 set ::clock_tree_built 1
 load_design
 source flow/slice/droute.tcl
+source flow/top/eco_route.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 foreach corner {slow fast} {
@@ -33,56 +34,17 @@ puts [format "eco: %d hold cells on paths that miss setup made HB1, slack %.1f p
     [dict size $swapped] $setup_slack $hold_slack]
 
 if {[dict size $swapped]} {
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
+    set masters [eco::masters]
     remove_fillers
     global_route -start_incremental
     unset_dont_use {HB*xp67_ASAP7*}
     repair_timing -hold -hold_margin 5 -skip_cell_moves
     set_dont_use {HB*xp67_ASAP7*}
-
-    # cells as they stand, so that only the new ones move in legalization
-    set locked {}
-    set added {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            lappend added $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    lassign [eco::trim_hold_cells 5.0] nets trimmed
+    set added [eco::place_and_route $masters [concat [dict values $swapped] $trimmed] $nets $::env(DRC_REPORT) $::env(ANTENNA_REPORT)]
     puts "eco: [llength $added] hold cells added at the ends that miss hold"
-
-    # the wires at the changed and new cells' pins are routed again
-    foreach inst [concat [dict values $swapped] $added] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    route_clean $::env(DRC_REPORT)
-    check_antennas -report_file $::env(ANTENNA_REPORT)
-    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-    global_connect
-    check_placement -verbose
 } else {
-    file copy -force $::env(ROUTE_DRC_REPORT) $::env(DRC_REPORT)
-    file copy -force $::env(ROUTE_ANTENNA_REPORT) $::env(ANTENNA_REPORT)
-    # a copy keeps the source's time, which would date the reports before this stage's input
-    file mtime $::env(DRC_REPORT) [clock seconds]
-    file mtime $::env(ANTENNA_REPORT) [clock seconds]
+    eco::keep_reports $::env(ROUTE_DRC_REPORT) $::env(ROUTE_ANTENNA_REPORT) $::env(DRC_REPORT) $::env(ANTENNA_REPORT)
 }
 
 write_db $::env(OUT_DB)
