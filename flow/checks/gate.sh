@@ -14,7 +14,7 @@ if [ -z "${LAYOUT:-}" ]; then
   exit 1
 fi
 
-stage=$(flow/checks/latest.sh "$dir" place cts groute route eco)
+stage=$(flow/checks/latest.sh "$dir" place cts groute route eco scan_eco)
 if [ -z "$stage" ]; then
   echo "gate $level: FAIL, $dir/place.odb is missing; run the layout flow first"
   exit 1
@@ -59,10 +59,11 @@ grep -q "^${level}_${stage}_setup	" "$results" || result "${level}_${stage}_setu
 grep -q "^${level}_${stage}_hold	" "$results" || result "${level}_${stage}_hold" "${hold_figure# }"
 
 # router violations
-if [ "$stage" = route ] || [ "$stage" = eco ]; then
+if [ "$stage" = route ] || [ "$stage" = eco ] || [ "$stage" = scan_eco ]; then
   drc=$dir/$stage.drc.rpt
   input=$dir/groute.odb
   [ "$stage" = eco ] && input=$dir/route.odb
+  [ "$stage" = scan_eco ] && input=$dir/eco.odb
   if [ ! -f "$drc" ]; then
     broken "${level}_${stage}_drc" "$drc is missing"
   elif [ "$drc" -ot "$input" ]; then
@@ -75,7 +76,7 @@ fi
 
 # global routing overflow
 case $stage in
-  groute|route|eco)
+  groute|route|eco|scan_eco)
     congestion=$dir/congestion.rpt
     if [ ! -f "$congestion" ]; then
       broken "${level}_groute_overflow" "$congestion is missing"
@@ -104,7 +105,7 @@ done
 for item in unmatched unconstrained macros supply unrouted; do
   key=${level}_${stage}_$item
   grep -q "^$key	" "$results" && continue
-  if [ "$item" = unrouted ] && [ "$stage" != route ] && [ "$stage" != eco ]; then
+  if [ "$item" = unrouted ] && [ "$stage" != route ] && [ "$stage" != eco ] && [ "$stage" != scan_eco ]; then
     result "$key" "the level is not routed yet (stage $stage)"
     continue
   fi

@@ -1,10 +1,10 @@
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top views-top $(foreach stage,$(TOP_STAGES),report-top-$(stage))
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top scan-eco-top final-top views-top $(foreach stage,$(TOP_STAGES),report-top-$(stage))
 
 # top
 TOP := bochnia_rid
 TOP_DIR := build/$(TOP)
 TOP_MODES := func capture shift
-TOP_STAGES := place cts groute route eco
+TOP_STAGES := place cts groute route eco scan_eco
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv rtl/cells/*.sv)) rtl/slice/rid_slice.sv
 TOP_SDC := constraints/$(TOP).sdc $(foreach mode,$(TOP_MODES),constraints/$(TOP).$(mode).sdc)
 TOP_FLOW_SDC := constraints/$(TOP).func.sdc
@@ -96,7 +96,7 @@ TOP_SLICE_GDS ?= build/rid_slice/final.gds
 eco-top: $(TOP_DIR)/eco.odb report-top-eco
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/route.stamp FORCE
-	$(call stamp,$< flow/top/eco.tcl flow/slice/droute.tcl,)
+	$(call stamp,$< flow/top/eco.tcl flow/top/eco_route.tcl flow/slice/droute.tcl,)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
 	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/route.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/eco.def \
@@ -104,10 +104,22 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
 		DRC_REPORT=$(TOP_DIR)/eco.drc.rpt ANTENNA_REPORT=$(TOP_DIR)/eco.antenna.rpt \
 		$(call layout,flow/top/eco.tcl,$(TOP_DIR)/eco.log)
 
+# routed ECO in capture mode: hold on the scan ports' paths, which the func-mode repairs do not see
+scan-eco-top: $(TOP_DIR)/scan_eco.odb report-top-scan_eco
+
+$(TOP_DIR)/scan_eco.stamp: $(TOP_DIR)/eco.stamp FORCE
+	$(call stamp,$< flow/top/scan_eco.tcl flow/top/eco_route.tcl flow/slice/droute.tcl constraints/$(TOP).capture.sdc,)
+
+$(TOP_DIR)/scan_eco.odb: $(TOP_DIR)/scan_eco.stamp $(TOP_DIR)/eco.odb
+	$(TOP_TIMED_ENV) FLOW_SDC=constraints/$(TOP).capture.sdc DESIGN_DB=$(TOP_DIR)/eco.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/scan_eco.def \
+		IN_DRC_REPORT=$(TOP_DIR)/eco.drc.rpt IN_ANTENNA_REPORT=$(TOP_DIR)/eco.antenna.rpt \
+		DRC_REPORT=$(TOP_DIR)/scan_eco.drc.rpt ANTENNA_REPORT=$(TOP_DIR)/scan_eco.antenna.rpt \
+		$(call layout,flow/top/scan_eco.tcl,$(TOP_DIR)/scan_eco.log)
+
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-# the final stage reads the ECO's database; TOP_FINAL_FROM=route takes the routed one instead
-TOP_FINAL_FROM ?= eco
+# the final stage reads the capture ECO's database; TOP_FINAL_FROM=route or eco takes an earlier one instead
+TOP_FINAL_FROM ?= scan_eco
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).stamp FORCE
 	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,$(TOP_FINAL_FROM))
@@ -161,4 +173,4 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_reports,$(stage))))
 
 # the top's layout runs on a fixed thread count, so that any make repeats its recorded layouts exactly
 TOP_THREADS := 8
-$(addprefix $(TOP_DIR)/,synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.odb final.odb): THREADS = $(TOP_THREADS)
+$(addprefix $(TOP_DIR)/,synth.v floorplan.odb place.odb cts.odb groute.odb route.odb eco.odb scan_eco.odb final.odb): THREADS = $(TOP_THREADS)
