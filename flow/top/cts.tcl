@@ -72,8 +72,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# the scan_clk tree moves the group arrivals a little, so the balance is made again
+# the scan_clk tree moves the group arrivals a little, so the balance is made again, and scan_clk is balanced at the
+# muxes' capture inputs
 balance_groups placement
+balance_capture_inputs placement
 report_clock_latency -digits 1
 
 write_db $::env(OUT_DB)

@@ -14,9 +14,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# group balance on the global routes, ahead of the repairs that take the groups' skew as given
+# group balance on the global routes, ahead of the repairs that take the groups' skew as given, for clk and then
+# for scan_clk at the muxes' capture inputs
 source flow/top/balance.tcl
 balance_groups global_routing
+balance_capture_inputs global_routing
 
 # port registers on the mean clock arrival, which the port budgets count from
 source flow/top/port_clocks.tcl
