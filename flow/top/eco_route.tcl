@@ -67,11 +67,11 @@ proc eco::keep_reports {drc_from antenna_from drc_report antenna_report} {
 }
 
 # hold cells that hold no longer needs
-# Hold is repaired on estimated wires and in steps of whole delay cells, so a path that misses setup can keep more
-# delay than its fast-corner hold slack needs. Such cells, the worst setup first, are taken out where the hold
-# slack beyond the cell exceeds the cell's own fast delay by MARGIN, and otherwise step down through the delay
-# cells to a plain buffer, which is as fast at the fast corner and faster at the slow one, while the hold slack
-# stays over MARGIN; the timing is updated after each change. Returns the names of the nets that removals leave and
+# Hold is repaired on estimated wires and in steps of whole cells, so a path that misses setup can keep more delay
+# than its fast-corner hold slack needs. Such cells (delay cells and the buffers that hold repair adds), the worst
+# setup first, are taken out where the hold slack beyond the cell exceeds the cell's own fast delay by MARGIN;
+# delay cells otherwise step down through the smaller ones to a plain buffer, which is as fast at the fast corner
+# and faster at the slow one, while the hold slack stays over MARGIN. The timing is updated after each change. Returns the names of the nets that removals leave and
 # the instances that changed cell, for legalizing and routing.
 proc eco::trim_hold_cells {margin} {
     set block [ord::get_db_block]
@@ -79,7 +79,7 @@ proc eco::trim_hold_cells {margin} {
     set steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
     set candidates {}
     foreach inst [$block getInsts] {
-        if {![string match hold* [$inst getName]] || ![regexp {^HB[1-4]xp67_} [[$inst getMaster] getName]]} continue
+        if {![string match hold* [$inst getName]] || ![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_} [[$inst getMaster] getName]]} continue
         set setup [get_property [get_pins [$inst getName]/Y] slack_max]
         if {$setup eq "" || $setup >= 0} continue
         lappend candidates [list $setup [$inst getName]]
@@ -108,6 +108,7 @@ proc eco::trim_hold_cells {margin} {
             continue
         }
         regexp {^(\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> cell vt
+        if {[lsearch $steps $cell] < 0} continue
         set kept [$inst getMaster]
         foreach step [lrange $steps [expr {[lsearch $steps $cell] + 1}] end] {
             set master [$db findMaster ${step}_ASAP7_75t_$vt]
