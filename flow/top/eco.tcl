@@ -41,7 +41,13 @@ if {[dict size $swapped]} {
     repair_timing -hold -hold_margin 5 -skip_cell_moves
     set_dont_use {HB*xp67_ASAP7*}
     lassign [eco::trim_hold_cells 5.0] nets trimmed
-    set added [eco::place_and_route $masters [concat [dict values $swapped] $trimmed] $nets $::env(DRC_REPORT) $::env(ANTENNA_REPORT)]
+    # the trim may have taken out cells that were swapped above
+    set changed $trimmed
+    foreach name [dict keys $swapped] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend changed $inst }
+    }
+    set added [eco::place_and_route $masters $changed $nets $::env(DRC_REPORT) $::env(ANTENNA_REPORT)]
     puts "eco: [llength $added] hold cells added at the ends that miss hold"
 } else {
     eco::keep_reports $::env(ROUTE_DRC_REPORT) $::env(ROUTE_ANTENNA_REPORT) $::env(DRC_REPORT) $::env(ANTENNA_REPORT)
