@@ -3,7 +3,8 @@
 # registers take it on a short branch of their own; the scan ports' budgets count from the mean arrival of the
 # tree, so the paths from scan_in and to scan_out need delay that the func-mode repairs of the earlier stages do
 # not see. Those paths carry no func-mode timing: scan_out is held at 0 there by scan_en, and the scan_in registers
-# run on scan_clk alone. The repair is timed with the capture constraints (FLOW_SDC).
+# run on scan_clk alone. The repair is timed with the capture constraints (FLOW_SDC), and reaches the scan paths
+# alone.
 source flow/common/platform.tcl
 set ::clock_tree_built 1
 load_design
@@ -22,6 +23,33 @@ proc scan_eco::report {what} {
 }
 scan_eco::report "routed"
 
+# only the scan paths may change
+# In capture mode every path has ten times the func period for setup, so an open repair slows func paths freely,
+# by sizing cells down as well as by delay cells (on layout G3 it took func setup from -99.6 to -245.6 ps). The
+# nets that a repair may buffer are those of the scan ports, of the scan port registers and of the scan inputs
+# (SI) of the chain flops; every other net and every cell that stands is kept as it is.
+set block [ord::get_db_block]
+set scan_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set scan 0
+    foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_(in|out)\[} [$bterm getName]]} { set scan 1 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match u_scan_ports.* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "SI"} { set scan 1 }
+    }
+    if {$scan} {
+        incr scan_nets
+    } else {
+        $net setDoNotTouch 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { $inst setDoNotTouch 1 }
+}
+puts "scan_eco: $scan_nets scan nets open to the repair, every cell and other net kept"
+
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_slack < 0} {
     set masters [eco::masters]
@@ -34,6 +62,13 @@ if {$hold_slack < 0} {
     puts "scan_eco: [llength $added] hold cells added"
 } else {
     eco::keep_reports $::env(IN_DRC_REPORT) $::env(IN_ANTENNA_REPORT) $::env(DRC_REPORT) $::env(ANTENNA_REPORT)
+}
+
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
 }
 
 write_db $::env(OUT_DB)
