@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 puts $figures [list supply all $faults [join [lrange $problems 0 4] "; "]]
 
 # unrouted nets, once the level is routed
-if {$::env(STAGE) in {route eco final}} {
+if {$::env(STAGE) in {route eco scan_eco final}} {
     set unrouted 0
     set names {}
     foreach net [$block getNets] {
