@@ -45,9 +45,10 @@ slices, worked on a cycle model of the plan.
           ns.                                                                                                                                        ``scan_clk`` edge swept over six phases of ``clk``
                                                                                                                                                      (passes, run 015)
    DR-10  A slice at 2.3% drop under a top at 2.3% passes both levels and  medium   The limit is shared: top 1.6%, slice 0.8%, at the workload's own sign-off IR at each level (slice 0.36%, run 012;
-          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, runs 015 and 017) and the project's sum (run 015)
+          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, runs 015, 017 and 018) and the project's sum
+                                                                                                                                                     (run 015)
    DR-11  VDD and VSS bumps each at 50 um in a checkerboard put a rail's   low      Bumps alternate at a 50 um pitch, so each rail's bumps are 70.7  the top's grid (``flow/top/pdn.tcl``) with a supply
-          bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR runs (runs 015 and 017)
+          bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR runs (runs 015, 017, 018)
    R2-1   A job whose ID count is a multiple of ``L`` ends on a full chunk high     ``dr_last`` on the drain port. The line assembler flushes on it. slice bench checks one ``dr_last`` per job; top
           that looks like mid-job, so the line assembler keeps its last 12          A job whose last row was sent before the job ended gets an empty bench checks every ID is written
           IDs for ever when no other job follows.                                   chunk with ``dr_last``.

@@ -255,8 +255,18 @@ enable. Each mux then drives a tree of its own, which reaches the slices'
 clock pins ahead of the top's registers by the slices' insertion delay, and
 delay buffers right behind the faster muxes bring every group's slice pins
 to the latest group's arrival. That balance lies after the muxes, so it
-holds for ``clk``, ``scan_clk`` and the shift pulses alike. The ``scan_clk``
-tree to the scan port registers is balanced against the groups.
+holds for ``clk``, ``scan_clk`` and the shift pulses alike as far as the
+muxes' inputs are reached at one time. The ``scan_clk`` tree to the scan
+port registers is balanced against the groups, which puts the muxes'
+capture inputs at different depths: on layout G2 ``scan_clk`` reached them
+up to 110 ps apart, so paths between the groups missed hold in capture mode
+alone (run 018). Delay buffers ahead of the earlier capture inputs now
+bring each group's lead of ``scan_clk`` over ``clk`` at its mux to the
+largest, after the clock tree and again on the global routes. The scan
+port registers still take ``scan_clk`` on their own short branch, so the
+paths from ``scan_in``, to ``scan_out`` and into the chain heads need delay
+in capture mode; a routed ECO in capture mode adds it on the scan paths
+alone, since an open repair there slows func paths (run 018).
 
 The trunks to the far columns run up to 500 um, so the group trees keep
 their cells at most 60 um apart. A trunk of long wires ran 165 ps later on
@@ -373,8 +383,8 @@ Power
 -----
 
 M8 and M9 carry power from a checkerboard of VDD and VSS bumps at a 50 um
-pitch, so each rail's bumps are 70.7 um apart (DR-11). Via stacks join the
-mesh to the slices' M5 straps.
+pitch, so each rail's bumps are 70.7 um apart (DR-11). M6 and M7 straps
+over each slice join the mesh to the slices' M5 straps.
 
 The bump array covers the whole outline, with its outer rows and columns
 about 22 um inside the die edge, so the strip along the south edge is fed
@@ -390,6 +400,12 @@ pad.
    ========= ============================================ ==================================
    M1, M2    rails on the cell rows
    M5        0.12 um, VDD and VSS every 5.4 um            two of each net in a 10 um channel
+   M6        over the slices: 0.288 um, a VDD and VSS     feeds each slice M5 strap along its
+             pair every 0.72 um, centred on the slices'   length; the top's signals cross the
+             pin middle                                   slices on M7
+   M7        over the slices: 0.544 um, a pair every      takes the current up to M8; over the
+             1.36 um (back row) or 2.72 um (front row)    front row it leaves 60% of the
+                                                          tracks to the back row's signals
    M8        2.0 um, VDD and VSS 1.04 um apart            widest strap of the layer, and the
                                                           wide-metal spacing of 1.0 um
    M9        as M8, vertical                              as M8
@@ -402,6 +418,23 @@ from the south edge, one strap under each pad) dropped 7.3% on the top's
 layout of run 015. An analysis of the same placement with each grid and
 the powers of that run, made while the layout was redone, gave 6.9% for the
 first grid and 1.2% for this one (estimates, run 016).
+
+That estimate came from the layout tool's own solver, which gives about
+half the drop that the sign-off's analysis finds on the same grid. The
+sign-off run on layout G2 (run 017) dropped 2.47% on VDD, at the slices'
+supply nodes. Its current report shows how it loads a slice: the slice's
+current, 160 mA at the dense workload, enters its 87 M5 straps of each rail
+on the line through the middle of its supply pins, about 1.8 mA a strap,
+and each 0.12 um strap has 3.9 ohm a micron. The grid then reached the
+slice straps only under the M8 straps, every 6.08 um. The M6 pairs over the
+slices now cross every strap every 0.72 um, centred on that line so that
+the VDD and the VSS strap are each 0.036 um from it, and the M7 straps
+carry the current to M8. An estimate with the IR solver that the sign-off
+command runs, on G2's
+placement, the slices at 111.7 mW and the cells' 160 mW spread by area,
+gave 17.3 mV on VDD and 21.6 mV on VSS for the old grid, and 9.5 mV and
+10.3 mV for this one (run 018); the drop peaks at the front row, which
+shares its bumps with the cell strip.
 
 The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
 0.7 V) at the workload's own power. The drops of the two levels add, so the

@@ -33,4 +33,5 @@ area leaves out fillers and SRAMs.
    015-top-signoff                  2026-12-26 f1329c1 + flow edits                       top   sign-off, stopped in DRC   -52.9  -2,546 -103.8        3,927    3,749 31,984
    016-top-grid-and-hold            2026-12-26 bb93edc                                    top   detailed route             -113.2 -193k  -136.9        740      0     30,847
    017-top-port-clocks-and-eco      2026-12-26 cde58b3                                    top   routed ECO, sign-off       -69.8  -106k  -50.4         583      0     30,914
+   018-top-slice-grid-and-capture   2026-12-26 7f2d8f0                                    top   capture ECO, sign-off IR   -99.6  -138k  -5.1          860      0     31,287
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========
