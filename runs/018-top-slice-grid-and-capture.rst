@@ -133,7 +133,7 @@ about 850 ps, and now the write port 2 entry registers' line multiplexers.
                                  (26,919 cells)
    stagger              pass     group 1 2,453 to 2,680 ps, group 2 4,849 to 5,105 ps (SS)
    IR sum               fail     the top's own VDD drop 1.614% over its 1.6%; the sums at
-                                 the slice pins 1.61% VDD and 1.82% VSS, within 2.4%
+                                 the slice pins within 2.4% in both configurations
    flat timing          fail     setup -147.1 ps, hold -69.2 ps (SS) and -47.8 ps (FF);
                                  through the slice pins setup -85.9 ps (scan input of
                                  slice 5, func and shift) and capture hold met
@@ -171,9 +171,14 @@ are the next step. The estimate had put the cells at 6.9 mV, with their
 power spread by area; the clock buffers draw far more than their area's
 share.
 
+The shift configuration (``signoff/bochnia_rid-shift.toml``, ``--only
+ir``) passed on G3: 92.5 mW, 0.25% on VDD and on VSS. The project's IR sum
+on both G3 runs passes every sum at the slice pins (dense 1.61% VDD and
+1.82% VSS, shift 0.16% and 0.18%) and fails only on the top's own VDD
+share (1.614%).
+
 Not done in this run
 --------------------
 
-The sign-off checks of G3 other than IR, and the top's DRC on any layout,
-did not run; the shift configuration's IR on G3 was started at the end of
-the session and is described in the README if it finished.
+The sign-off checks of G3 other than IR and parasitics, and the top's DRC
+on any layout, did not run.
