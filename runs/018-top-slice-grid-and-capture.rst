@@ -12,8 +12,9 @@ Sign-off checks on layout G2
 ----------------------------
 
 The checks that run 017 did not reach ran on G2's databases in a copy of
-commit ead1043 (``--only``, four jobs). Each mode and corner took about two
-hours in its timing session.
+commit ead1043 (``--only``, four jobs). The slack and electrical checks took
+two hours each; the routing check's tiles, the IR check and the SDC audits
+had not finished after five hours and were stopped.
 
 .. table:: Sign-off on layout G2, the checks after lvs
 
@@ -27,7 +28,9 @@ hours in its timing session.
                          register to a chain head's SI, 686 ends); shift met
    electrical   fail     slew over 320 ps at 12 pins at SS (``rebuffer23521/A`` 422 ps), 3 at
                          TT and FF, the same pins in every mode
-   others       below    see below
+   others       stopped  routing, clocks, sdc, constrained, exceptions, levels, goals and ir
+                         were still running after five hours and were stopped at the
+                         session's end
    ============ ======== ====================================================================
 
 The top's DRC was started on G2 with three jobs and stopped after 18 of its
@@ -169,7 +172,10 @@ node is now a level-16 clock buffer (BUFx24) in the strip, whose rails
 reach the 0.12 um M5 straps every 5.4 um, so denser M5 straps in the strip
 are the next step. The estimate had put the cells at 6.9 mV, with their
 power spread by area; the clock buffers draw far more than their area's
-share.
+share. The same estimate with the sign-off run's power of each instance
+gives 11.3 mV on G3's grid, as the sign-off does, and 9.4 mV with the
+strip's M5 straps every 2.7 um in place of 5.4 um (VDD; 10.3 mV on
+VSS).
 
 The shift configuration (``signoff/bochnia_rid-shift.toml``, ``--only
 ir``) passed on G3: 92.5 mW, 0.25% on VDD and on VSS. The project's IR sum
