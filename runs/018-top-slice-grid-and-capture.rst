@@ -183,6 +183,20 @@ on both G3 runs passes every sum at the slice pins (dense 1.61% VDD and
 1.82% VSS, shift 0.16% and 0.18%) and fails only on the top's own VDD
 share (1.614%).
 
+Trial layout G4: denser M5 straps in the strip
+----------------------------------------------
+
+G4 is G3's flow with the core's M5 straps every 2.7 um in place of 5.4 um,
+made at the end of the session from commit 0afac9b with that one line
+changed, and not committed. It routed with no violation (2,876 after the
+first call, 0 after the second). Flow reports after the capture-mode ECO:
+func setup -103.6 ps (TNS -123.9k), func hold -2.0 ps, capture hold
+-2.1 ps, shift hold -6.6 ps. The sign-off command's IR check on G4
+(``--only ir``, four jobs) gave 1.36% (9.5 mV) on VDD, against 1.62% on
+G3; its VSS run was stopped at the session's end (estimate 10.3 mV). G4
+thus meets the top's VDD share with about the same timing as G3; it is the
+candidate for the next commit of the grid, after its VSS run.
+
 Not done in this run
 --------------------
 
