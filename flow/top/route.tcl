@@ -6,7 +6,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $::env(GUIDES)
 source flow/slice/droute.tcl
-route_clean $::env(DRC_REPORT)
+# the first call stops after six iterations, where its count of violations levels off on this design, and the next
+# call clears the rest from those wires
+route_clean $::env(DRC_REPORT) {6 30 30}
 
 check_antennas -report_file $::env(ANTENNA_REPORT)
 
