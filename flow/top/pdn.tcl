@@ -26,7 +26,7 @@ close $bump_file
 set mesh_width 2.0
 set mesh_spacing 1.04
 set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
-set core_strap_pitch 5.4
+set core_strap_pitch 2.7
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
