@@ -399,7 +399,8 @@ pad.
    layer     straps                                       reason
    ========= ============================================ ==================================
    M1, M2    rails on the cell rows
-   M5        0.12 um, VDD and VSS every 5.4 um            two of each net in a 10 um channel
+   M5        0.12 um, VDD and VSS every 2.7 um            the rails of the strip's clock
+                                                          buffers reach a strap within 1.35 um
    M6        over the slices: 0.288 um, a VDD and VSS     feeds each slice M5 strap along its
              pair every 0.72 um, centred on the slices'   length; the top's signals cross the
              pin middle                                   slices on M7
@@ -435,6 +436,14 @@ placement, the slices at 111.7 mW and the cells' 160 mW spread by area,
 gave 17.3 mV on VDD and 21.6 mV on VSS for the old grid, and 9.5 mV and
 10.3 mV for this one (run 018); the drop peaks at the front row, which
 shares its bumps with the cell strip.
+
+With the grid over the slices in place, the worst VDD drop on layout G3
+(11.3 mV, 1.62%) stood at the level-16 clock buffers in the strip, BUFx24
+cells whose rails reached an M5 strap only every 5.4 um. With the M5
+straps every 2.7 um the sign-off IR check read VDD 1.36% and VSS 1.47% on
+trial layout G4 (run 018). The straps cover about 12% of M5's tracks, twice
+as many as before, and the global route's overflow in the strip rose from
+1,217 to 2,383 tracks (run 019).
 
 The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
 0.7 V) at the workload's own power. The drops of the two levels add, so the
