@@ -59,7 +59,7 @@ slices, worked on a cycle model of the plan.
           a later job's line to X is taken on another, and memory ends              been accepted, in job order. Writes to one address are unordered
           with the earlier IDs, with no way for the host to know.                   until the earlier job is counted.
    R3-1   Slices 0 to 3 run sparse jobs of 36 IDs at slot 10 with 4 and 5  high     Each port's priority moves to the slice after the one it         top bench runs of the write-port cases (listed in
-          idle. Priorities that rotate with the cycle count line up on              granted, a slice with a full line queue is served first, and the ``signoff/bochnia_rid.toml``)
+          idle. Priorities that rotate with the cycle count line up on              granted, a slice with a full line queue is served first, and the ``signoff/bochnia_rid.common.toml``)
           slice 0 for ``wp0`` and ``wp1``, so stream 0 runs at 67% while            inner ports prefer the middle column.
           ``wp2`` idles.
    R3-2   Six dense slices. ``wp2`` takes slice 5's last line, and ``wp3`` medium   The inner ports serve an outer column's slice only when it has a top bench ``test=workload`` (``port_fill_pct``)

@@ -1,4 +1,4 @@
-include = "signoff/bochnia_rid.toml"
+include = "signoff/bochnia_rid.common.toml"
 
 # random-fill shift on all 42 chains, measured once every chain is full
 # each slice counts with the power_mw of its own shift run (build/signoff/rid_slice-shift), not that of the dense run
