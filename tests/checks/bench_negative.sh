@@ -37,6 +37,8 @@ variant() {
       --timescale 1ns/1ps --top-module bochnia_rid_tb -Mdir "$dir/obj" -o "$dir/Vtb" \
       -f tests/bench.f -f "$dir/rtl.f" tb/bochnia_rid_tb.sv > "$dir/build.log" 2>&1; then
     echo "FAIL setup: $1 does not build ($dir/build.log)"
+    tail -n 5 "$dir/build.log"
+    df -h "$dir" | tail -n 1
     exit 1
   fi
 }
