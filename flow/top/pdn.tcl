@@ -35,8 +35,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the default cut spacing of the V6 and V8 arrays breaks the deck's rules, so both get a wider cut pitch
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# the default cut spacing of the V6 and V8 arrays breaks the deck's rules, so both get a wider cut pitch; one M6 pad
+# the M8 strap's width is taller than M6 may be (640 nm), so M6 is split into single-cut pads every 0.156 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -split_cuts {M6 0.156}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
