@@ -17,7 +17,10 @@ TOP_SYNTH_LIBS = $(call ss_libs,$(SYNTH_VTS)) $(TOP_SLICE_LIB)
 TOP_LAYOUT_LIBS = $(call ss_libs,$(LAYOUT_VTS)) $(TOP_SLICE_LIB)
 TOP_LAYOUT_SETTINGS = $(PLATFORM_DIR) $(TECH_LEF) $(SC_LEFS) $(TOP_LAYOUT_LIBS) density=$(TOP_PLACE_DENSITY) utilization=$(TOP_ROW_UTILIZATION)
 TOP_FLOW_SCRIPTS := flow/common/platform.tcl flow/common/scan.tcl
-TOP_PLACE_DENSITY ?= 0.72
+# placement density: at 0.72 the write ports' switch logic packed to 75-78% of the rows along the south strip between
+# x = 240 and 320 um while the strip's west end stayed empty, and the router left 1,214 violations there (layout G6,
+# run 020); the strip's rows hold the cells at 56%, so 0.62 spreads the switch into them
+TOP_PLACE_DENSITY ?= 0.62
 # the channels keep room for the boundary fences and repeaters, and the strip for the write ports' line multiplexers,
 # so the strip is sized for rows at 45%
 TOP_ROW_UTILIZATION ?= 0.45
