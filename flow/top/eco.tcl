@@ -33,10 +33,12 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: %d hold cells on paths that miss setup made HB1, slack %.1f ps setup, %.1f ps hold" \
     [dict size $swapped] $setup_slack $hold_slack]
 
+set masters [eco::masters]
+remove_fillers
+global_route -start_incremental
+set changed {}
+set nets {}
 if {[dict size $swapped]} {
-    set masters [eco::masters]
-    remove_fillers
-    global_route -start_incremental
     unset_dont_use {HB*xp67_ASAP7*}
     repair_timing -hold -hold_margin 5 -skip_cell_moves
     set_dont_use {HB*xp67_ASAP7*}
@@ -47,11 +49,11 @@ if {[dict size $swapped]} {
         set inst [$block findInst $name]
         if {$inst ne "NULL"} { lappend changed $inst }
     }
-    set added [eco::place_and_route $masters $changed $nets $::env(DRC_REPORT) $::env(ANTENNA_REPORT)]
-    puts "eco: [llength $added] hold cells added at the ends that miss hold"
-} else {
-    eco::keep_reports $::env(ROUTE_DRC_REPORT) $::env(ROUTE_ANTENNA_REPORT) $::env(DRC_REPORT) $::env(ANTENNA_REPORT)
 }
+# the port inputs' paths, with the margin that the sign-off's timing of them needs
+eco::repair_hold_on [eco::port_input_nets] 15
+set added [eco::place_and_route $masters $changed $nets $::env(DRC_REPORT) $::env(ANTENNA_REPORT)]
+puts "eco: [llength $added] hold cells added at the ends that miss hold"
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

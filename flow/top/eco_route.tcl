@@ -128,3 +128,52 @@ proc eco::trim_hold_cells {margin} {
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     return [list [lsort -unique $nets] [dict values $changed]]
 }
+
+# nets from the data inputs that have port budgets to the first registers behind them
+proc eco::port_input_nets {} {
+    set ports [get_ports {str*_data[*] str*_valid wp*_ready q_req_valid q_req_slice[*] q_req_op[*] q_req_arg[*] \
+        q_req_tag[*] q_rsp_ready}]
+    set names {}
+    foreach port $ports {
+        dict set names [get_full_name $port] 1
+    }
+    foreach pin [get_fanout -from $ports -flat] {
+        if {[catch {get_nets -of_objects $pin} net] || $net eq ""} continue
+        dict set names [get_full_name $net] 1
+    }
+    return $names
+}
+
+# hold repair with MARGIN on the nets named in OPEN alone, every other net and every cell kept as it is
+# The sign-off times a port path from a register at the mean clock arrival, chosen and timed at the fast corner
+# alone and on its own extraction, where the stages time both corners together on theirs. On layout G4b that took
+# the stream inputs' hold at FF from -1.8 ps in the flow's report to -7.6 ps in func mode (-4.6 ps with the sign-off's
+# extraction in the flow's timing), and capture mode, timed from scan_clk's mean arrival, was 4.5 ps worse again at
+# the same register (-12.1 ps, run 019). The func-mode ECO gives the ports' nets a margin that covers both gaps; the
+# capture-mode ECO leaves them alone, since its setup checks have ten periods and would let it slow func paths.
+# The repair keeps setup: on layout G6 it found 5,779 port ends under the margin and could pad only 10 of them
+# without a setup miss (run 020), so most port paths have no window left for the margin.
+proc eco::repair_hold_on {open margin} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $open [$net getName]]} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { $inst setDoNotTouch 1 }
+    }
+    puts "eco: hold repair with a margin of $margin ps on [expr {[llength [$block getNets]] - $kept}] nets"
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold -hold_margin $margin -skip_cell_moves
+    set_dont_use {HB*xp67_ASAP7*}
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+}
