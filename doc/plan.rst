@@ -445,6 +445,17 @@ trial layout G4 (run 018). The straps cover about 12% of M5's tracks, twice
 as many as before, and the global route's overflow in the strip rose from
 1,217 to 2,383 tracks (run 019).
 
+Each crossing of a core M5 strap with an M8 strap of its net holds a via
+stack from M5 to M8. Built as one stack, its M6 pad was as tall as the M8
+strap is wide (1.926 um), where the kit's deck allows M6 640 nm (M6.W.2).
+The connect now splits M6 into single-cut pads every 0.156 um, about 12 a
+crossing, and keeps V7 a column of 26 cuts; on layout G7 the deck finds no
+M6.W.2 marker (run 020). The V7 via's M7 pad is the column's own outline
+(no enclosure on any side), so an end cut is enclosed on one side of the
+column only, and where no V6 pad's M7 lies past it the deck marks
+V7.M7.EN.1 (763 markers on G7). A V7 via whose M7 pad reaches past the end
+cuts is the next change; it is not yet tried.
+
 The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
 0.7 V) at the workload's own power. The drops of the two levels add, so the
 limit is shared out: the top may drop 1.6% (11.2 mV) at any node, slice pins
