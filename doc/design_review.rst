@@ -27,29 +27,32 @@ slices, worked on a cycle model of the plan.
    DR-4   The stagger generator's gates had their test enable on           high     Non-scan flops on the raw ``clk``, outside every mux and chain,  ``tests/shift`` stagger bench at RTL; shift
           ``scan_en``, so every group saw every ``clk`` pulse, and its              own reset synchronizer, test enables tied low.                   simulation of the routed top through all 42 chains,
           flops in a group-0 chain clocked themselves.                                                                                               one pulse a group in every window at 0, 2.5 and 5.0
-                                                                                                                                                     ns (passes, runs 015, 017 and 019); stagger offsets
-                                                                                                                                                     at the flops (pass at SS and FF, runs 015 and 019)
+                                                                                                                                                     ns (passes, runs 015, 017, 019 and 020); stagger
+                                                                                                                                                     offsets at the flops (pass at SS and FF, runs 015,
+                                                                                                                                                     019 and 020)
    DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's    top bench ``test=reset``; slice bench
           cycle 2 while slice 1's pipelined reset lasted longer, so a word          last reset stage, ``q_req_ready`` waits for every slice, and the ``test=reset``
           was taken by a slice in reset.                                            minimum reset length is stated (12 cycles at the top).
    DR-6   With the write ports stalled, the stages behind the select       high     The select network stops when the free rows fall to the pipeline slice bench ``test=bankfull``
           recurrence delivered 24 IDs after the banks filled, over rows 0           depth plus one, and ``str_ready`` follows the same rule.
           and 1.
-   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept   slice sign-off +21.4 ps at SS (run 012); top -89.2
-          about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.                                         ps at SS in the sign-off run on layout G4b (run
-          derates.                                                                                                                                   019), at the port paths
+   DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept   slice sign-off +21.4 ps at SS (run 012); top -52.0
+          about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.                                         ps at SS in the sign-off run on layout G7 (run
+          derates.                                                                                                                                   020), at the write ports' ready paths
    DR-8   5,454 south pins at 0.19 um on M5 and M7 need about 524 um, more medium   M5 pins every third track (0.144 um) and M7 every third track    pin placement from the pin-order file: 7,189 places
           than the 508 um die.                                                      (0.192 um): about 6,170 places on 508 um.                        for 5,454 pins
    DR-9   The group pulses follow ``scan_clk`` through a synchronizer and  high     Scan ports registered on ``scan_clk`` at the west edge and timed shift-mode timing of the scan ports in the top's
-          move by 714 ps, so scan ports timed against them miss by up to 2          against ``scan_clk``.                                            sign-off runs (runs 015 and 019); shift simulation
-          ns.                                                                                                                                        with the ``scan_clk`` edge swept over six phases of
-                                                                                                                                                     ``clk`` (passes, runs 015 and 019)
+          move by 714 ps, so scan ports timed against them miss by up to 2          against ``scan_clk``.                                            sign-off runs (runs 015, 019 and 020); shift
+          ns.                                                                                                                                        simulation with the ``scan_clk`` edge swept over
+                                                                                                                                                     six phases of ``clk`` (passes, runs 015, 019 and
+                                                                                                                                                     020)
    DR-10  A slice at 2.3% drop under a top at 2.3% passes both levels and  medium   The limit is shared: top 1.6%, slice 0.8%, at the workload's own sign-off IR at each level (slice 0.36%, run 012;
-          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, runs 015, 017, 018 and 019) and the project's
-                                                                                                                                                     sum (runs 015, 018 and 019)
+          drops 4.6%, 5.75% at 1.25 times.                                          power.                                                           top, runs 015, 017, 018, 019 and 020, passing on G7
+                                                                                                                                                     with the slices' current) and the project's sum
+                                                                                                                                                     (runs 015, 018, 019 and 020; passes on G7)
    DR-11  VDD and VSS bumps each at 50 um in a checkerboard put a rail's   low      Bumps alternate at a 50 um pitch, so each rail's bumps are 70.7  the top's grid (``flow/top/pdn.tcl``) with a supply
           bumps 35.4 um apart, twice the stated density.                            um apart.                                                        pin at each bump, and its sign-off IR runs (runs
-                                                                                                                                                     015, 017, 018 and 019)
+                                                                                                                                                     015, 017, 018, 019 and 020)
    R2-1   A job whose ID count is a multiple of ``L`` ends on a full chunk high     ``dr_last`` on the drain port. The line assembler flushes on it. slice bench checks one ``dr_last`` per job; top
           that looks like mid-job, so the line assembler keeps its last 12          A job whose last row was sent before the job ended gets an empty bench checks every ID is written
           IDs for ever when no other job follows.                                   chunk with ``dr_last``.

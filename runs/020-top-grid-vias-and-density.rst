@@ -139,3 +139,153 @@ and the strip's congestion pushes their routes onto detours on the lower
 layers. A change of floorplan (logic that drives the back row placed in a
 wider channel between the rows, or wider wires for those nets) would
 address it; none was tried.
+
+Own checks on layout G7
+-----------------------
+
+.. table:: Own checks on layout G7
+
+   ==================== ======== ==========================================================
+   check                result   figures
+   ==================== ======== ==========================================================
+   equivalence          pass     final netlist equal to the RTL with scan_en at 0 (68 s)
+   shift simulation     pass     42 chains on the final netlist, one pulse a group in each
+                                 of 7,324 windows, 1.4 to 7.6 ns after scan_clk, groups 1
+                                 and 2 at 2.50 and 5.00 ns +- 0.25 ns
+   targets              pass     floorplan, placement and route; 6 chains of 6,810 flops;
+                                 row utilization 56.0% after the route
+   shares               pass     SLVT 8.61% of cells, hold cells 5.72% of cell area
+                                 (23,319 cells)
+   gate (capture ECO)   pass     4 passed, 5 listed in ``signoff/pending``, 0 failed
+   stagger              pass     group 1 2,480 to 2,739 ps and group 2 4,903 to 5,191 ps
+                                 at SS against every group 0 flop, 2,476 to 2,621 and
+                                 4,975 to 5,144 ps at FF
+   flat timing          fail     setup -157.6 ps (SS, 8,548 ends), hold -107.2 ps (SS) and
+                                 -41.3 ps (FF); through the slice pins func setup -0.5 ps
+                                 at SS (slice 2's ``str_ready`` to its stream's skid
+                                 registers) and capture hold -4.2 ps at FF (the skid
+                                 registers to slice 2's input registers); shift met at SS,
+                                 and missed by 8.7 ps at FF (53 ends)
+   IR sum, shift        pass     top 0.230% VDD and 0.206% VSS; at the slice pins with the
+                                 slice's own drop 0.159% and 0.177% (u_slice4)
+   ==================== ======== ==========================================================
+
+The flat timing and the stagger check read the netlist and parasitics of
+the sign-off run on G7 below, with the slice's of run 012. The flat
+reports list the paths through slice pins; the worst flat setup and hold
+ends were not read in this run (on G4b the worst hold ended at an output
+port whose reference register the flat netlist moves into a slice, run
+019). The two paths through slice pins that miss do so by 0.5 and 4.2 ps; the
+sign-off, timing the slices by their views, misses the same paths too
+(func setup -7.2 ps at SS from slice 2's ``str_ready``, capture hold -2.3
+ps at FF to its ``str_data`` pins). The shift path that missed by 17.6 ps
+on G4b now meets with 212.8 ps.
+
+Sign-off checks on layout G7
+----------------------------
+
+The sign-off command ran on G7 in three ``--only`` runs side by side: DRC
+with eight jobs (2 hours), parasitics, slack, electrical, power and IR
+with four (about 2.5 hours; the command took its timing, power and IR
+sessions one at a time), and power and IR of the random-fill shift
+configuration with two (72 minutes).
+
+.. table:: Sign-off on layout G7
+
+   ============ ======== ====================================================================
+   check        result   figures
+   ============ ======== ====================================================================
+   drc          fail     the GDS holds every wire, via, pin and cell of the database; the
+                         deck on 420 of the die's 2,100 windows: V7.M7.EN.1 763 markers,
+                         at the V7 columns of the core grid's M5-to-M8 via stacks;
+                         M6.W.2 none (4,123 on G4b); 1,085,278 markers in 15 rules that
+                         the kit's own blocks break, not judged
+   slack        fail     func setup -52.0 ps at SS (``wp3_ready`` to write port 3's entry
+                         registers), 1,824 of 85,145 ends, -34.7 ns in all (G4b -89.2
+                         ps, 2,662 ends); func hold -3.2 ps at FF (64 ends), capture hold
+                         -6.8 ps at FF (280 ends), both at the stream inputs' skid
+                         registers, and -5.0 ps at SS (8 ends: slice 2's ``rst_n`` from
+                         the reset tree, and ``wp0_ready``'s entry registers); shift met
+   electrical   fail     slew over 320 ps at 74 pins at SS (``load_slew33113/A`` 496
+                         ps), 53 at TT, 42 at FF, the same pins in every mode; the other
+                         items pass
+   parasitics   pass     every loaded net extracted
+   power        pass     831.9 mW at TT on the dense workload, the slices at 111.71 mW
+                         each (670.3 mW) by the dense configuration
+   ir           pass     VDD 1.349% (9.44 mV, at slice 0's supply node), VSS 1.469%
+                         (10.3 mV, slice 4), at most 1.6%; the check fails only on its
+                         pending row, which it asks to remove
+   shift power  pass     92.6 mW on ``+test=shiftfill`` in shift mode (slices 11.34 mW
+                         each)
+   shift ir     pass     VDD 0.230% (1.61 mV), VSS 0.206% (1.44 mV)
+   ============ ======== ====================================================================
+
+The dense IR run is the first on the committed grid with the slices'
+current: 831.9 mW, against 163 mW in G4b's runs. The drop peaks at the
+front row's slices, which share their bumps with the strip, as on trial
+layout G4 (VDD 1.36%, VSS 1.47%, run 018); the split M6 pads left it there.
+The IR sum (``make ir-sum``'s script on these folders and the slice's of
+run 012) passes both configurations: dense VDD 1.610% at ``u_slice0``'s
+pins with the slice's 0.261%, VSS 1.828% at ``u_slice4`` with 0.359%,
+against 2.4%. The rows ``bochnia_rid:ir`` and ``ir_sum`` leave
+``signoff/pending``, and ``runs/signoff.csv`` takes G7's figures for both
+configurations (the shift rows came from an earlier layout).
+
+The end cuts of a V7 column have no M7 beyond them along the column: the
+V7 via's M7 pad is the column's outline (``ENCLOSURE 0 0`` on M7 in the
+via's definition). Where a V6 pad's M7 lies past the end cut the rule
+holds, elsewhere the deck marks it. A clip of the floorplan's grid alone
+(x = 250 to 330 um, y = 15 to 45 um, 26 minutes in the deck) gave one
+V7.M7.EN.1 marker where G7's routed GDS has 116, with the same column
+there; why the routed layout adds markers at the grid's own vias was not
+found.
+
+The slice in G7's build folder
+------------------------------
+
+G7 was built in a build folder of its own, whose slice folder held only
+the slice's GDS and views at first, so ``make final-top`` rebuilt the slice
+from synthesis to GDS there (about five minutes). Its final DEF is
+byte-equal to run 012's (the hash that run 012's report records); its GDS
+is a new file (another hash, the GDS writer's dates), and its floorplan
+stage wrote its early abstract over the slice's LEF in that folder, which
+differs from the final abstract only by the SLVT implant layers'
+obstruction over the whole block. The sign-off runs above read that early
+LEF; the top's layout stages read the final one. ``make views-slice``
+then wrote the final abstract again, byte-equal to run 012's, and the
+three timing views, byte-equal too.
+
+Report excerpts
+---------------
+
+From the sign-off command's output on G7 (``--only drc``; ``--only
+parasitics,slack,electrical,power,ir``; the shift configuration's ``--only
+power,ir``), the bracketed reasons of ``signoff/pending`` left out and the
+nine slew lines shortened to three::
+
+   OPEN  drc          3 of 4 items passed, 7250 s
+           fail rule/V7.M7.EN.1: 763 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (281.87, 28.47) in bochnia_rid, (279.08, 28.47) in bochnia_rid, (284.65, 28.47) in bochnia_rid and 760 more; stock blocks have none
+           note: the deck ran on 420 of the die's 2100 windows; --seed draws others
+           note: 1085278 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  power        3 of 3 items passed, 6148 s
+   OPEN  electrical   10 of 19 items passed, 7697 s
+           fail slew/func/SS: 74 pins over; worst load_slew33113/A 0.4955 ns (at most 0.32), rebuffer41913/A 0.4702 ns (at most 0.32)
+           fail slew/func/TT: 53 pins over; worst load_slew33113/A 0.489 ns (at most 0.32), rebuffer41913/A 0.4608 ns (at most 0.32)
+           fail slew/func/FF: 42 pins over; worst load_slew33113/A 0.4858 ns (at most 0.32), rebuffer41913/A 0.4567 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 7703 s
+   OPEN  slack        50 of 54 items passed, 7713 s
+           fail setup/func/SS: -0.051973 ns (at least 0), wp3_ready to u_drain.u_switch.g_port[3].u_port.entry0[296]$_DFFE_PP_/D; 1824 of 85145 endpoints miss, by 34.69 ns in all
+           fail hold/func/FF: -0.003198 ns (at least 0), str5_data[464] to u_inpipe5.g_stage[0].u_skid.spare_store[464]$_DFF_P_/D; 64 of 85100 endpoints miss, by 0.08094 ns in all
+           fail hold/capture/SS: -0.004979 ns (at least 0), u_rst_ctrl.stage1_n[2]$_DFF_P_/QN to u_slice2/rst_n; 8 of 85142 endpoints miss, by 0.01629 ns in all
+           fail hold/capture/FF: -0.006798 ns (at least 0), str5_data[464] to u_inpipe5.g_stage[0].u_skid.spare_store[464]$_DFF_P_/D; 280 of 85142 endpoints miss, by 0.6413 ns in all
+   FAIL  ir           2 of 3 items passed, 8809 s
+           fail pending/*: nothing fails under the pending row bochnia_rid:ir: remove the row
+   figures: power_mw=831.88 period_ns=0.714 setup_slack_ns=-0.051973 hold_slack_ns=-0.006798
+
+   PASS  power        4 of 4 items passed, 1457 s
+   PASS  ir           2 of 2 items passed, 2850 s
+   figures: power_mw=92.552
+
+The IR items of the dense run: ``drop/VDD 1.3489 % (at most 1.6), 9.44 mV
+at u_slice0 (98.392, 142.02)``; ``drop/VSS 1.4694 % (at most 1.6), 10.3 mV
+at u_slice4 (494.776, 142.018)``.
