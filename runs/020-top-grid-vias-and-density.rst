@@ -240,6 +240,19 @@ V7.M7.EN.1 marker where G7's routed GDS has 116, with the same column
 there; why the routed layout adds markers at the grid's own vias was not
 found.
 
+Checks that no run had finished
+-------------------------------
+
+Clocks, constrained, exceptions, levels and goals ran on G4b (``--only``,
+four jobs) beside the layouts of this run. The command took its seven
+timing sessions one at a time, in about 1.75 hours; its first audit
+session (func mode at SS) then audited the ports one by one, 1,808 of
+5,543 in 92 minutes, about 20 a minute, so that session alone needs about
+five hours, and the run was stopped with no verdict. On G7, ``--only
+bench,goals`` passed both goals (``port_fill_pct`` 99.92, ``word_rate_pct``
+100.00 on the top bench), and ``--only levels`` failed: the slice's run
+012 judged an earlier write of the slice's GDS (below).
+
 The slice in G7's build folder
 ------------------------------
 
