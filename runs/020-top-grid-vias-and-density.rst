@@ -250,8 +250,9 @@ session (func mode at SS) then audited the ports one by one, 1,808 of
 5,543 in 92 minutes, about 20 a minute, so that session alone needs about
 five hours, and the run was stopped with no verdict. On G7, ``--only
 bench,goals`` passed both goals (``port_fill_pct`` 99.92, ``word_rate_pct``
-100.00 on the top bench), and ``--only levels`` failed: the slice's run
-012 judged an earlier write of the slice's GDS (below).
+100.00 on the top bench); ``--only levels`` failed at first, since the
+slice's run 012 had judged an earlier write of the slice's GDS, and passed
+after the slice's run on the new GDS (below).
 
 The slice in G7's build folder
 ------------------------------
@@ -267,6 +268,16 @@ obstruction over the whole block. The sign-off runs above read that early
 LEF; the top's layout stages read the final one. ``make views-slice``
 then wrote the final abstract again, byte-equal to run 012's, and the
 three timing views, byte-equal too.
+
+The top's levels check asks for the slice's own run on the GDS that the
+top merges, so the slice's whole sign-off run was repeated on the new GDS
+in G7's folder (eight jobs, 58 minutes, in a worktree of commit d8d10f2
+carrying the top flow files of c864407; the slice's inputs equal HEAD's):
+SIGNOFF PASS, 29 checks passed and frozen, antenna, rebuilt, levels and
+faults not applicable, with the figures of run 012 (func setup +21.4 ps,
+hold +7.3 ps, 111.71 mW; its record check passed all 18 figures against
+``runs/signoff.csv``). The top's ``--only levels`` on G7 then passed, and
+its pending row goes.
 
 Report excerpts
 ---------------
