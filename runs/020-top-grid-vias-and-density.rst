@@ -34,13 +34,12 @@ M5-to-M8 connect (the small-grid candidate of run 019): about 12 single
 cuts at V5 and V6 a crossing, each with its own M6 pad, and V7 as before.
 Its global route left 2,690 tracks over 2,051 gcell edges (G4b 2,383 over
 1,800), and the detailed route did not close: 1,067 violations after the
-first call, 1,216 after the second and 1,214 after the third, the router
-reporting that the count fell too slowly and then that it gave up on the
-same cells, pins and layers.
+first call, 1,216 after the second and 1,214 after the third, the count
+no longer falling between calls.
 
 The violations lay in one place: 1,184 of the 1,214 in the south strip
-between x = 240 and 320 um and y = 20 and 40 um (on M2 to M5, 46 of them
-touching a supply net). That box held 8,057 cells, most of them the write
+between x = 240 and 320 um and y = 20 and 40 um (of all 1,214, 958 on M2
+to M5 and 46 touching a supply net). That box held 8,057 cells, most of them the write
 ports' switch logic and its buffers, at 68 to 78% of the rows, while the
 strip's west end (x under 100 um, y 20 to 60 um) held almost none. G4b's
 routed database has the same crowding there (69 to 78%), and its route had
@@ -53,8 +52,8 @@ and its DRC was not run.
 Layout G7: placement density 0.62
 ---------------------------------
 
-The router's own advice (a lower density or more padding) and the density
-map point to the global placement's target of 0.72, which lets the switch
+The violations' place and the density map point to the global
+placement's target of 0.72, which lets the switch
 pack to the target while the strip's rows hold the cells at 56% overall.
 G7 is G6 with ``TOP_PLACE_DENSITY`` at 0.62; a trial G8 with the density at
 0.72 and ``-routability_driven`` on the timing-driven placement was
