@@ -125,7 +125,7 @@ final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 TOP_FINAL_FROM ?= scan_eco
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/$(TOP_FINAL_FROM).stamp FORCE
-	$(call stamp,$< flow/top/final.tcl flow/top/bump_pins.tcl,$(TOP_FINAL_FROM))
+	$(call stamp,$< flow/top/final.tcl flow/top/v7_pads.tcl flow/top/bump_pins.tcl,$(TOP_FINAL_FROM))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(TOP_DIR)/$(TOP_FINAL_FROM).odb
 	$(TOP_TIMED_ENV) DESIGN_DB=$(TOP_DIR)/$(TOP_FINAL_FROM).odb BUMPS=$(TOP_DIR)/$(TOP).bumps OUT_DB=$@ OUT_DEF=$(TOP_DIR)/final.def \
