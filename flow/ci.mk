@@ -25,4 +25,4 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) final-top
 	signoff run signoff/bochnia_rid.toml -j 2 --out build/signoff/bochnia_rid
-	$(MAKE) check-top gate-top shares-top eq-top shift-top flat-timing stagger ir-sum
+	$(MAKE) check-top gate-top shares-top eq-top shift-top flat-timing stagger port-clocks sdc-terms ir-sum

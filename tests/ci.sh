@@ -58,6 +58,7 @@ step check_negatives 1200 make check-negative
 step shift_negatives 1200 make shift-negative
 step bench_negatives 1200 sh tests/checks/bench_negative.sh
 step ir_sum_cases 300 make ir-sum-cases
+step sdc_terms_cases 300 make sdc-terms-cases
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,4 +1,4 @@
-.PHONY: flat-timing flat-timing-trial stagger stagger-trial ir-sum ir-sum-cases own-negative
+.PHONY: flat-timing flat-timing-trial stagger stagger-trial port-clocks sdc-terms sdc-terms-cases ir-sum ir-sum-cases own-negative
 
 OWN_DIR := build/own_checks
 OWN_SLICES := u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5
@@ -70,6 +70,37 @@ flat-timing-trial: $(TRIAL_TOP_SPEF)
 stagger-trial: $(TRIAL_TOP_SPEF)
 	$(call stagger,$(OWN_DIR)/trial,$(TRIAL_TOP_NETLIST),$(TRIAL_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF))
 
+# the port registers' clock arrival at each corner and the clock pins' slew at TT, on the top alone with the slices'
+# Liberty views, as the sign-off command reads it; the bars are those of its clocks check for ASAP7 (5% of the period
+# or 30 ps from the mean arrival, 60 ps of slew), whose port audit does not finish at the top on this machine
+PORT_CLOCKS_NETLIST ?= $(FLAT_TOP_NETLIST)
+PORT_CLOCKS_SPEF ?= $(FLAT_TOP_SPEF)
+PORT_CLOCKS_CORNERS := SS TT FF
+port_clock_libs = $(call corner_libs,$(LAYOUT_VTS),$(1)) $(TOP_SLICE_LIB:_SS.lib=_$(1).lib)
+
+port-clocks:
+	@mkdir -p $(OWN_DIR)/port_clocks
+	@status=0; \
+	$(foreach corner,$(PORT_CLOCKS_CORNERS),\
+	LIB_FILES="$(call port_clock_libs,$(corner))" DESIGN=$(TOP) CORNER=$(corner) TOP_NETLIST=$(PORT_CLOCKS_NETLIST) \
+		TOP_SPEF=$(subst CORNER,$(corner),$(PORT_CLOCKS_SPEF)) SDC=constraints/$(TOP).func.sdc CLOCK=clk \
+		PORTS='str* wp* q_*' PORT_PCT=5 PORT_PS=30 SLEW_PS=60 \
+		$(LAYOUT_SESSION) -log $(OWN_DIR)/port_clocks/$(corner).log flow/checks/port_clocks.tcl > /dev/null 2>&1; \
+	grep -E '^(PASS|FAIL|port_clocks) ' $(OWN_DIR)/port_clocks/$(corner).log; \
+	grep -q -E '^port_clocks $(corner): [0-9]+ passed, 0 failed' $(OWN_DIR)/port_clocks/$(corner).log || status=1; ) \
+	exit $$status
+
+# the top's constraints as the sign-off command's timing sessions hold them, against the specification's limits, and a
+# comment beside each exception in the SDC; its sdc and exceptions checks do not finish at the top on this machine
+SDC_TERMS_TIMING ?= build/signoff/bochnia_rid/timing
+
+sdc-terms:
+	python3 flow/checks/sdc_terms.py --limits signoff/$(TOP).limits.toml --source constraints/$(TOP).sdc \
+		$(foreach mode,$(OWN_MODES),$(mode)=$(SDC_TERMS_TIMING)/$(mode)/SS/effective.sdc)
+
+sdc-terms-cases:
+	sh tests/checks/sdc_terms.sh
+
 # static drop of both levels for each power configuration; the shift runs go to folders of their own
 IR_DENSE_TOP ?= build/signoff/bochnia_rid/ir
 IR_DENSE_SLICE ?= build/signoff/rid_slice/ir
@@ -85,7 +116,7 @@ ir-sum-cases:
 	sh tests/checks/ir_sum.sh
 
 # the own checks on bad inputs
-own-negative: ir-sum-cases
+own-negative: ir-sum-cases sdc-terms-cases
 	@LAYOUT="$(LAYOUT_SESSION)" SS_LIBS="$(LAYOUT_LIBS)" TOP_LIBS="$(TOP_LAYOUT_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 		SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(subst CORNER,SS,$(FLAT_SLICE_SPEF)) \
 		TOP_NETLIST=$(TRIAL_TOP_NETLIST) TOP_SPEF=$(TRIAL_TOP_SPEF) sh tests/checks/own_checks.sh

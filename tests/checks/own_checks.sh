@@ -61,6 +61,26 @@ expect stagger_no_groups 'FAIL stagger SS inputs: .* defines no clock shift_g0' 
 expect stagger_late 'FAIL stagger SS shift_g1: .* [1-9][0-9]* of [0-9]+ flops outside 2250 to 2750 ps' \
   flat flow/checks/stagger.tcl stagger_late SDC=tests/cases/stagger/late_group1.sdc
 
+# top SCRIPT LOG SETTINGS...: a session on the trial's top alone, the slices read from their Liberty view
+top() {
+  script=$1 log=$2
+  shift 2
+  env LIB_FILES="$TOP_LIBS" DESIGN=bochnia_rid CORNER=SS SDC=constraints/bochnia_rid.func.sdc CLOCK=clk \
+    PORTS='str* wp* q_*' PORT_PCT=5 PORT_PS=30 SLEW_PS=60 TOP_NETLIST="$TOP_NETLIST" TOP_SPEF="$TOP_SPEF" \
+    "$@" $LAYOUT -log "$work/$log.log" "$script" > /dev/null 2>&1
+  status=$?
+  grep -E '^(PASS|FAIL|port_clocks) ' "$work/$log.log"
+  return $status
+}
+
+# port registers' clock arrival and clock-pin slew
+expect port_clocks_no_ports 'FAIL port_clocks SS inputs: no port matches nothing_\*' \
+  top flow/checks/port_clocks.tcl port_clocks_no_ports PORTS='nothing_*'
+expect port_clocks_tight 'FAIL port_clocks SS port_registers: [1-9][0-9]* of [0-9]+ port registers of clk more than 1.0 ps' \
+  top flow/checks/port_clocks.tcl port_clocks_tight PORT_PCT=0 PORT_PS=1
+expect port_clocks_slew 'FAIL port_clocks TT clock_slew: [1-9][0-9]* register clock pins over 1 ps' \
+  top flow/checks/port_clocks.tcl port_clocks_slew CORNER=TT SLEW_PS=1
+
 # estimate of the top's wires
 expect estimate_no_database 'FAIL estimate: .*none.odb could not be read' \
   env LIB_FILES="$TOP_LIBS" DESIGN_DB=$work/none.odb PLATFORM_DIR="$PLATFORM_DIR" ESTIMATE=placement \
