@@ -21,7 +21,12 @@ import argparse
 import fnmatch
 import re
 import sys
-import tomllib
+
+try:
+    import tomllib
+except ImportError:  # Python before 3.11
+    print("FAIL sdc_terms inputs: this Python has no tomllib (3.11 or later is needed)")
+    sys.exit(1)
 
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_clock_groups",
               "set_case_analysis", "set_disable_timing", "create_generated_clock", "set_clock_sense", "set_sense")
