@@ -1,6 +1,6 @@
 # port registers' clock arrival and clock-pin slew at the top, one corner a session
 # It stands in for the part of the sign-off command's clocks check that this machine cannot finish at the top (the
-# command's SDC audit, which lists the port registers, runs for about ten hours a mode there; signoff/pending):
+# command's SDC audit, which lists the port registers, runs for six to ten hours a mode there; signoff/pending):
 # each register on a path from or to a port with a budget must see the clock within PORT_PCT percent of the period
 # or PORT_PS of the mean arrival over the clock's registers, whichever is wider, and at the typical corner no
 # register's clock pin may see a slew over SLEW_PS. The mean is the one that the SDC's port budgets count from

@@ -2,7 +2,7 @@
 """The top's constraints against the specification's limits, and a reason beside each exception.
 
 It stands in for the parts of the sign-off command's sdc and exceptions checks that this machine cannot finish at the
-top (their port audit runs for about ten hours a mode there; signoff/pending). It reads the constraints as the timer
+top (their port audit runs for six to ten hours a mode there; signoff/pending). It reads the constraints as the timer
 holds them: the effective SDC that the sign-off command's timing session writes for each mode (write_sdc), and judges
 
   clocks      each clock's period no longer than its limit's period_ns, and its setup and hold uncertainty no
