@@ -453,8 +453,13 @@ crossing, and keeps V7 a column of 26 cuts; on layout G7 the deck finds no
 M6.W.2 marker (run 020). The V7 via's M7 pad is the column's own outline
 (no enclosure on any side), so an end cut is enclosed on one side of the
 column only, and where no V6 pad's M7 lies past it the deck marks
-V7.M7.EN.1 (763 markers on G7). A V7 via whose M7 pad reaches past the end
-cuts is the next change; it is not yet tried.
+V7.M7.EN.1 (763 markers on G7). The final stage lengthens each such pad
+12 nm past both end cuts (``flow/top/v7_pads.tcl``), routes again the
+signal nets that then break a rule against the longer pads (268 on G7's
+database), and stops if the router's check finds any violation left; on
+layout G7b the deck finds no V7.M7.EN.1 marker (run 021). Drawn in the
+floorplan instead, the longer pads came before placement and routing, and
+that layout (G9) did not route in the write ports' switch area.
 
 The requirement of 3% drop at 1.25 times the workload is 2.4% (16.8 mV at
 0.7 V) at the workload's own power. The drops of the two levels add, so the

@@ -36,4 +36,5 @@ area leaves out fillers and SRAMs.
    018-top-slice-grid-and-capture   2026-12-26 7f2d8f0                                    top   capture ECO, sign-off IR   -99.6  -138k  -5.1          860      0     31,287
    019-top-repeatable-route-and-m5  2026-12-27 98e3916                                    top   capture ECO, sign-off      -101.5 -125k  -5.7          1,800    0     31,149
    020-top-grid-vias-and-density    2026-12-27 c864407                                    top   capture ECO, sign-off      -62.5  -48.8k -11.0         2,925    0     31,385
+   021-top-v7-pads-and-audit-pace   2026-12-27 36faca4                                    top   final stage, sign-off      -62.5  -48.8k -11.0         2,925    0     31,385
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========
