@@ -117,9 +117,11 @@ The four checks stay open with reasons that start with ``tool:`` in
   slew 44.6 ps at TT. Run with a bar of 1 ps it fails (7,873 of 8,548),
   with a port pattern that matches nothing it stops at its inputs, and
   with a 1 ps slew bar it fails; these runs were made by hand on G7's
-  views, and the same three cases stand in ``tests/checks/own_checks.sh``
-  (``make own-negative``), which was not run, since it reads the trial's
-  estimated parasitics, not built here.
+  views. The same three cases stand in ``tests/checks/own_checks.sh``;
+  ``make own-negative`` (in G7b's build folder, on G7's clock-tree
+  database with estimated wires) catches all 11 of its cases, these three
+  among them, and the eight of ``sdc_terms.sh`` and the six of
+  ``ir_sum.sh`` before them.
 - ``sdc`` and ``exceptions``: ``make sdc-terms``
   (``flow/checks/sdc_terms.py``) reads the effective SDC that the sign-off
   command's timing session writes for each mode, and judges each clock's
