@@ -59,6 +59,7 @@ step shift_negatives 1200 make shift-negative
 step bench_negatives 1200 sh tests/checks/bench_negative.sh
 step ir_sum_cases 300 make ir-sum-cases
 step sdc_terms_cases 300 make sdc-terms-cases
+step gate_cases 300 make gate-cases
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,5 +1,5 @@
 
-.PHONY: check-slice check-top gate-slice gate-top eq-slice eq-top shares-slice shares-top check-negative
+.PHONY: check-slice check-top gate-slice gate-top gate-cases eq-slice eq-top shares-slice shares-top check-negative
 
 CHECKS_DIR := build/checks
 PENDING ?= signoff/pending
@@ -110,6 +110,11 @@ eq-top:
 	@$(call equivalence,$(EQ_TOP_DIR)/synth,bochnia_rid,$(CHECK_TOP_DIR)/synth.files,$(CHECK_TOP_DIR)/synth.v,$(EQ_TOP_DIR)/stages,$(EQ_TOP_LIBS),clk scan_clk,,rid_slice,no,3600)
 	$(call latest_netlist,$(CHECK_TOP_DIR),$(EQ_TOP_DIR))
 	@$(call equivalence,$(EQ_TOP_DIR)/latest,bochnia_rid,$(CHECK_TOP_DIR)/synth.files,$(EQ_TOP_DIR)/latest.v,$(EQ_TOP_DIR)/stages,$(EQ_TOP_LIBS),clk scan_clk,,rid_slice,yes,3600)
+
+# the gate's judgement on written reports and figures, each beyond or within the bounds of its pending rows,
+# and the bounds of signoff/pending's own rows; no layout tool runs
+gate-cases:
+	sh tests/checks/gate.sh
 
 # the checks on bad inputs
 check-negative:

@@ -21,9 +21,10 @@ if {$::env(STAGE) ni {floorplan place}} {
     set_propagated_clock [all_clocks]
 }
 
+# each figure with every name that it counts, which gate.sh compares with the names in its pending row
 set figures [open $::env(FIGURES) w]
 set mode $::env(MODE)
-puts $figures [list unmatched $mode [llength $unmatched] [join [lrange $unmatched 0 4] "; "]]
+puts $figures [list unmatched $mode [llength $unmatched] [join $unmatched "; "]]
 
 # unconstrained endpoints
 with_output_to_variable text {
@@ -37,7 +38,7 @@ foreach line [split $text "\n"] {
         set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)} $line -> pin]} {
         incr endpoints
-        if {[llength $names] < 5} { lappend names $pin }
+        lappend names $pin
     } else {
         set listing 0
     }
@@ -81,7 +82,7 @@ foreach inst $macros {
         }
     }
 }
-puts $figures [list macros all [llength $problems] [join [lrange $problems 0 4] "; "]]
+puts $figures [list macros all [llength $problems] [join $problems "; "]]
 
 # unconnected supply
 set faults 0
@@ -100,10 +101,11 @@ set faults [llength $problems]
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
-        if {[incr faults] <= 5} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is open" }
+        incr faults
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is open"
     }
 }
-puts $figures [list supply all $faults [join [lrange $problems 0 4] "; "]]
+puts $figures [list supply all $faults [join $problems "; "]]
 
 # unrouted nets, once the level is routed
 if {$::env(STAGE) in {route eco scan_eco final}} {
@@ -114,7 +116,7 @@ if {$::env(STAGE) in {route eco scan_eco final}} {
         if {[$net getITermCount] + [$net getBTermCount] < 2} continue
         if {[$net getWire] eq "NULL"} {
             incr unrouted
-            if {[llength $names] < 5} { lappend names [$net getName] }
+            lappend names [$net getName]
         }
     }
     puts $figures [list unrouted all $unrouted [join $names "; "]]

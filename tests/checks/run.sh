@@ -121,18 +121,18 @@ gate() {
 
 last_stage=place
 gate_folder gate_place place
-printf 'slice_place_unrouted    placed only, not routed yet\n' > "$work/pending.short"
+printf 'slice_place_unrouted    [not routed]  placed only, not routed yet\n' > "$work/pending.short"
 expect gate_unlisted 'FAIL slice_place_setup: func -5.0 ps' gate "$work/gate_place" "$work/pending.short" "$work/gate_place/out"
 
-printf 'slice_place_setup    -5.0 ps in every mode before the clock tree\nslice_place_unrouted    placed only, not routed yet\n' > "$work/pending.full"
+printf 'slice_place_setup    [func -5.0 ps, capture -5.0 ps, shift -5.0 ps]  -5.0 ps in every mode before the clock tree\nslice_place_unrouted    [not routed]  placed only, not routed yet\n' > "$work/pending.full"
 expect_pass gate_listed 'PENDING slice_place_setup' gate "$work/gate_place" "$work/pending.full" "$work/gate_place/out"
 
 cat "$work/pending.full" > "$work/pending.stale"
-printf 'slice_place_hold    0.5 ps short\n' >> "$work/pending.stale"
+printf 'slice_place_hold    [func -0.5 ps]  0.5 ps short\n' >> "$work/pending.stale"
 expect gate_stale_row 'FAIL slice_place_hold: passes, but signoff/pending still lists it' \
   gate "$work/gate_place" "$work/pending.stale" "$work/gate_place/out"
 
-printf 'slice_place_setup\nslice_place_unrouted    placed only, not routed yet\n' > "$work/pending.bare"
+printf 'slice_place_setup\nslice_place_unrouted    [not routed]  placed only, not routed yet\n' > "$work/pending.bare"
 expect gate_bare_row 'FAIL slice_place_setup: .*listed without a figure and reason' \
   gate "$work/gate_place" "$work/pending.bare" "$work/gate_place/out"
 
