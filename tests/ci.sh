@@ -60,6 +60,7 @@ step bench_negatives 1200 sh tests/checks/bench_negative.sh
 step ir_sum_cases 300 make ir-sum-cases
 step sdc_terms_cases 300 make sdc-terms-cases
 step gate_cases 300 make gate-cases
+step slice_power_cases 300 make slice-power-cases
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
