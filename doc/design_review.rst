@@ -33,9 +33,9 @@ slices, worked on a cycle model of the plan.
    DR-5   The top's synchronizer released the input pipe and router at     high     The top logic in front of slice N leaves reset with slice N's    top bench ``test=reset``; slice bench
           cycle 2 while slice 1's pipelined reset lasted longer, so a word          last reset stage, ``q_req_ready`` waits for every slice, and the ``test=reset``
           was taken by a slice in reset.                                            minimum reset length is stated (12 cycles at the top).
-   DR-6   With the write ports stalled, the stages behind the select       high     The select network stops when the free rows fall to the pipeline slice bench ``test=bankfull``
-          recurrence delivered 24 IDs after the banks filled, over rows 0           depth plus one, and ``str_ready`` follows the same rule.
-          and 1.
+   DR-6   With the write ports stalled, the stages behind the select       high     The select network stops while 112 or more of the 128 rows are   slice bench ``test=bankfull``
+          recurrence delivered 24 IDs after the banks filled, over rows 0           in use, which leaves rows for every ID in its pipeline. The
+          and 1.                                                                    stream backs up behind it.
    DR-7   Twenty RVT gate levels a stage take 700 to 800 ps at SS against  medium   Budget of about 540 ps, about 13 RVT levels a stage, SLVT kept   slice sign-off +21.4 ps at SS (run 012); top -52.0
           about 540 ps left after clock to output, setup, uncertainty and           for the one-cycle loops.                                         ps at SS in the sign-off run on layout G7 (run
           derates.                                                                                                                                   020), at the write ports' ready paths
@@ -61,6 +61,15 @@ slices, worked on a cycle model of the plan.
    R2-3   An earlier job's line to address X waits on a stalled port while medium   ``DONE`` query: per-slice count of jobs whose lines have all     top bench ``test=query``
           a later job's line to X is taken on another, and memory ends              been accepted, in job order. Writes to one address are unordered
           with the earlier IDs, with no way for the host to know.                   until the earlier job is counted.
+   R2-4   A request that waited behind others for one slice is answered    medium   The interface states the rule at the top's ports: a request      top bench ``test=query`` and ``test=random``, which
+          from a directory whose last word ``strN`` took after the                  taken 32 or more cycles after a ``DONE`` answer that counts the  judge every rank, select and status answer against
+          request, and a directory job that ``strN`` took whole while its           job and after the answers to the earlier requests for the slice  the directories that the rule allows
+          slice drained a dense job answers no query for over 50 cycles,            reads that directory or a later one, and a ``STATUS`` request
+          so the user cannot tell which directory a rank or select answer           after such a ``DONE`` answer shows the sticky bits of earlier
+          came from.                                                                jobs.
+   R2-5   A request for slice 6 or 7 reaches no slice and is never         high     The router answers a request for slice 6 or 7 itself, with       top bench ``test=query`` (requests for slices 6 and
+          answered, so such requests use up the router's credits and                ``q_rsp_err`` = 1 and ``q_rsp_data`` = 0. The interface states   7 among many more than the router's 8 credits) and
+          ``q_req_ready`` stays low for ever.                                       it.                                                              ``test=random``
    R3-1   Slices 0 to 3 run sparse jobs of 36 IDs at slot 10 with 4 and 5  high     Each port's priority moves to the slice after the one it         top bench runs of the write-port cases (listed in
           idle. Priorities that rotate with the cycle count line up on              granted, a slice with a full line queue is served first, and the ``signoff/bochnia_rid.common.toml``)
           slice 0 for ``wp0`` and ``wp1``, so stream 0 runs at 67% while            inner ports prefer the middle column.

@@ -22,14 +22,21 @@ Hand-off views
    top pin order                ``bochnia_rid/bochnia_rid.pins``                         ``make floorplan-top``
    top bump list                ``bochnia_rid/bochnia_rid.bumps``                        ``make floorplan-top``
    top placed database          ``bochnia_rid/place.odb``, ``place.def``                 ``make place-top``
+   top GDS, with the slices     ``bochnia_rid/final.gds``                                ``make final-top``
+   top netlist and parasitics   ``bochnia_rid/final.v``, ``bochnia_rid/final.spef``      ``make final-top``
+   top abstract                 ``bochnia_rid/abstract/bochnia_rid.lef``                 ``make views-top``
+   top timing, SS, TT and FF    ``bochnia_rid/abstract/bochnia_rid_{SS,TT,FF}.lib``      ``make views-top``
    constraints by mode          ``constraints/bochnia_rid.{func,capture,shift}.sdc``     committed
    sign-off configurations      ``signoff/rid_slice.toml``, ``signoff/bochnia_rid.toml`` committed
    ============================ ======================================================== ======================
 
-The top's GDS, abstract and timing model are not built yet, because the top
-is not routed. Each slice timing view is written in a session of its own
-with one corner loaded, from the slice SDC without a driving cell, so the
-fast view carries the fast clock-to-output.
+The top's GDS holds the slices' own layouts in place of their abstracts.
+Each timing view, of the slice or of the top, is written in a session of its
+own with one corner loaded, from the level's view SDC without a driving
+cell, so the fast view carries the fast clock-to-output. The top's views load
+the slices' views of the same corner. The top routes to GDS but is not
+signed off (README, Open items), and its views describe the layout as it
+stands.
 
 Ports and pins
 --------------

@@ -46,7 +46,7 @@ A job is dropped when its opcode is unknown, or when ``dir_en`` is 1 and
 ``count`` is over 2,048. Its ``N`` data words are still consumed. A dropped
 job writes no row IDs, leaves the directory as it was, sends no chunk and is
 not counted as done. It sets the matching sticky error bit of the status
-query.
+query. A job with an unknown opcode sets bit 16 alone.
 
 Slice ports
 -----------
@@ -91,8 +91,10 @@ Stream
 The slice takes one word a cycle while the set bits of the words fit its
 lanes. A word with more set bits than ``L`` takes several cycles, and while a
 job's words wait, every lane carries an ID each cycle. ``str_ready`` falls
-when the words already taken could fill the banks before they drain, and it
-rises again as rows drain.
+when the slice holds 8 words, configuration words included, that the select
+network has not finished with. The select network stops while the free bank
+rows cannot take the IDs in its pipeline, and ``str_ready`` rises again as
+rows drain.
 
 Bank rows and chunks
 ~~~~~~~~~~~~~~~~~~~~
@@ -126,21 +128,21 @@ sends one chunk, with an empty mask, ``dr_last`` set and address
 Queries
 ~~~~~~~
 
-The slice takes one query at a time. ``qi_ready`` is low from the cycle a
-query is taken until its response has been sent, and every query gets
-exactly one response with its tag. ``qo_valid`` is high for one cycle and has
-no ready: the top must take it.
+The slice takes one query at a time. ``qi_ready`` is low from the edge after
+a query is taken through the edge at which its ``qo_valid`` is high. Every
+query gets exactly one response with its tag. ``qo_valid`` is high for one
+cycle and has no ready: the top must take it.
 
 .. table:: Query operations
 
-   ========== ============ ================================= ======================================
+   ========== ============ ================================= ==========================================
    ``qi_op``  name         ``qi_arg``                        result, with ``qo_err`` = 0
-   ========== ============ ================================= ======================================
+   ========== ============ ================================= ==========================================
    0          ``RANK``     page ``p``                        set bits in data words 0 to ``p-1``
    1          ``SELECT``   set bit ``k`` (0 first)           page that holds set bit ``k``
    2          ``STATUS``   ignored                           status word below
-   3                       ignored                           none: always ``qo_err`` = 1
-   ========== ============ ================================= ======================================
+   3                       ignored                           always ``qo_err`` = 1 and ``qo_data`` = 0
+   ========== ============ ================================= ==========================================
 
 A page is one data word of the directory's job (512 rows). ``RANK`` with
 ``p`` at or over the directory's page count, and ``SELECT`` with ``k`` at or
@@ -148,7 +150,8 @@ over its total of set bits, answer ``qo_err`` = 1 and ``qo_data`` = 0. So does
 every rank and select query before the first directory job has ended. A
 ``RANK`` response follows within five cycles: for a query taken at edge
 ``t``, ``qo_valid`` is high at edge ``t+5`` or earlier. ``SELECT`` takes a
-search and has no fixed latency.
+search and has no fixed latency, but its response follows within 39 cycles:
+``qo_valid`` is high at edge ``t+39`` or earlier.
 
 .. table:: Status word
 
@@ -162,7 +165,9 @@ search and has no fixed latency.
    31:18    0
    ======== ==========================================================
 
-The sticky bits are cleared only by reset.
+The sticky bits are cleared only by reset. A bit is set at the edge after the
+one that takes the dropped job's configuration word, so a ``STATUS`` query
+taken at that edge or later shows it.
 
 Rank directory
 ~~~~~~~~~~~~~~
@@ -207,9 +212,10 @@ Slice reset
 the stream, the select network, the writer, the banks' row pointers, the
 drain, the query path and the directory state (page counts, totals and the
 choice of query buffer; the contents of the macros are left as they are),
-and clears the sticky errors. While ``rst_n`` is low and in the first cycle
-after it rises, ``str_ready``, ``qi_ready``, ``dr_valid`` and ``qo_valid``
-are low. From the second cycle on the slice takes words and queries.
+and clears the sticky errors. ``str_ready``, ``qi_ready``, ``dr_valid`` and
+``qo_valid`` are low at every rising edge from the second one that samples
+``rst_n`` low through the first one that samples it high. From the second
+edge that samples ``rst_n`` high, the slice takes words and queries.
 
 Top ports
 ---------
@@ -293,8 +299,21 @@ top: ``q_rsp_data`` is the number of the slice's jobs, modulo
 2\ :sup:`32`, whose lines have all been accepted on the write ports, counted
 in job order. A job counts once all its lines and all lines of the slice's
 earlier jobs have been accepted. A job without IDs counts once the earlier
-jobs have. A request for slice 6 or 7 is answered with ``q_rsp_err`` = 1 and
-``q_rsp_data`` = 0.
+jobs have. ``DONE`` counts a job at most 64 cycles after it meets this rule
+and ``strN`` has taken its final word. A directory job that holds the stream
+while its swap waits (see Rank directory) delays the count of every later
+job of the slice by as long as it holds. A request for slice 6 or 7 is
+answered with ``q_rsp_err`` = 1 and ``q_rsp_data`` = 0.
+
+Requests and stream words reach a slice through queues and pipelines of
+different depths, so the slice's rules on the directory swap and the sticky
+bits appear at the top as follows. Once ``strN`` has taken a directory job's
+final word, a rank, select or status request for that slice may be answered
+from either directory. A request taken 32 or more cycles after both a
+``DONE`` answer that counts that job or a later one, and the answers to all
+earlier requests for the slice, is answered from that job's directory or a
+later one. A ``STATUS`` request taken after a ``DONE`` answer that counts a
+later job shows the sticky bit of a dropped job before it.
 
 Each request gets exactly one response with its tag. Responses may come back
 in any order. ``q_rsp_valid`` and the response stay until ``q_rsp_ready``

@@ -106,10 +106,11 @@ that the select network leaves. A job queue holds each job's output address,
 first row and ID count for the drain side.
 
 The drain side reads one row of all banks a cycle and sends it as a chunk
-with its mask, address and ``dr_last``. The select network stops, and
-``str_ready`` falls, when the free rows fall to the depth of the pipeline
-behind the recurrence plus one, so no row is overwritten before it is
-drained (design review, DR-6).
+with its mask, address and ``dr_last``. The select network stops while 112
+or more of the 128 rows are in use, which leaves free rows for every ID
+already in its pipeline, so no row is overwritten before it is drained
+(design review, DR-6). The stream then backs up behind it, with
+``str_ready`` as the interface document states (Stream).
 
 Rank directory
 ~~~~~~~~~~~~~~
@@ -195,9 +196,10 @@ what such a group can write while the others are idle:
 
 Slices 0 to 3 (or 2 to 5) running dense while the other column is idle have
 no spare capacity, and lines that leave part-filled at job ends take some
-of it, so each such slice then writes slightly below ``L`` IDs a cycle. At
-``L`` = 14 the same group would ask for 56, over its 48. The benches'
-workloads run all six slices and stay within these caps.
+of it. Such a group then carries about 44 to 48 IDs a cycle, depending on
+the streams, and one outer slice can fall to about 8 while the others keep
+about 11.8. At ``L`` = 14 the same group would ask for 56, over its 48. The
+benches' workloads run all six slices and stay within these caps.
 
 A switch from every slice to every port was tried first. Its six 566-bit
 line buses ran along the strip into the 248 um of write-port pins, and global
