@@ -28,6 +28,10 @@ Hand-off views
    top timing, SS, TT and FF    ``bochnia_rid/abstract/bochnia_rid_{SS,TT,FF}.lib``      ``make views-top``
    constraints by mode          ``constraints/bochnia_rid.{func,capture,shift}.sdc``     committed
    sign-off configurations      ``signoff/rid_slice.toml``, ``signoff/bochnia_rid.toml`` committed
+   shift power configurations   ``signoff/rid_slice-shift.toml``,                        committed
+                                ``signoff/bochnia_rid-shift.toml``
+   slice power at the top       ``signoff/rid_slice.power.toml``,                        ``make slice-power``
+                                ``signoff/rid_slice-shift.power.toml``
    ============================ ======================================================== ======================
 
 The top's GDS holds the slices' own layouts in place of their abstracts.

@@ -478,14 +478,15 @@ the bench's ``shiftfill`` run in shift mode: after a reset, random data
 enters every chain and every data input at one shift pulse every 10 ns,
 with the SRAMs idle. Power is counted once the chains are full, for 2,000
 pulses from the 2,500th on at the slice (chains of 2,327 flops) and for
-2,000 ``scan_clk`` periods from the 7,000th on at the top (chains of 6,810
+2,000 ``scan_clk`` periods from the 7,000th on at the top (chains of 6,793
 flops). The fill lengths must grow with the chains. At the top each slice
-counts with the power of its own run in that configuration, which the
-top's configuration states by hand (111.71 mW dense, 11.34 mW shift); both
-top configurations include ``signoff/bochnia_rid.common.toml``, which holds
-the rest. Without the dense figure, a run that holds the power check took
-the slices at 0 mW, their Liberty views having no power (run 019). The IR sum adds the two levels' drops for each
-configuration.
+counts with the power of its own run in that configuration, because the
+slice's Liberty views have no power. ``make signoff`` runs the slice's two
+configurations first and writes their power figures into
+``signoff/rid_slice.power.toml`` and ``signoff/rid_slice-shift.power.toml``,
+which the top's configurations include together with
+``signoff/bochnia_rid.common.toml``. It then runs both top configurations,
+and the IR sum adds the two levels' drops for each configuration.
 
 .. table:: Slice power and drop by configuration (sign-off runs, layout of run 012)
 
