@@ -62,6 +62,7 @@
    "+test=sparse",
    "+test=query",
    "+test=reset",
+   "+test=portreset",
    "+test=modes",
    "+test=random +seed=1",
    "+test=random +seed=2"

@@ -12,7 +12,6 @@ module bochnia_rid_tb;
   localparam int PORTS = 4;
   localparam int PORT_IDS = (6 * LANES < 64) ? 6 * LANES : 64;
   localparam int RESET_CYCLES = 12;
-  localparam int RESET_REACH = 9;
   localparam int STALL_CYCLES = 3000;
   localparam real WORD_RATE_MIN = 98.0;
 
@@ -205,6 +204,8 @@ module bochnia_rid_tb;
   int unsigned done_floor[STREAMS];
 
   int reset_req;
+  // where rst_n falls, as a fraction of the period after a rising clk edge, or drawn when negative
+  real reset_phase;
   int resets;
   int owed_max;
   longint request_blocked;
@@ -222,9 +223,10 @@ module bochnia_rid_tb;
   int alone_slice;
   int alone_lines[PORTS][2];
 
-  task automatic fail(string text);
+  // the steps run ahead of edge cycle + 1, and the rising-edge monitor names its own edge
+  task automatic fail(string text, longint at = -1);
     errors++;
-    if (errors <= 20) $display("ERROR edge %0d: %s", cycle + 1, text);
+    if (errors <= 20) $display("ERROR edge %0d: %s", (at < 0) ? cycle + 1 : at, text);
   endtask
 
   function automatic void clear_traffic();
@@ -293,8 +295,11 @@ module bochnia_rid_tb;
       longint base;
       int length;
       bit was_high;
-      offset = period_ns * (($urandom % 2) ? 0.05 + 0.4 * ($urandom % 1000) / 1000.0
-                                            : 0.55 + 0.4 * ($urandom % 1000) / 1000.0);
+      if (reset_phase >= 0.0)
+        offset = period_ns * ((reset_phase < 0.5) ? reset_phase + 0.5 : reset_phase - 0.5);
+      else
+        offset = period_ns * (($urandom % 2) ? 0.05 + 0.4 * ($urandom % 1000) / 1000.0
+                                              : 0.55 + 0.4 * ($urandom % 1000) / 1000.0);
       base = (offset < period_ns / 2.0) ? t : t + 1;
       length = reset_req;
       was_high = (rst_n === 1'b1);
@@ -384,14 +389,8 @@ module bochnia_rid_tb;
       default: q_rsp_ready = 1'b0;
     endcase
 
-    // reset window
+    // reset window, whose ports the edge monitor below checks
     if (in_reset) begin
-      if (t >= reset_fall + RESET_REACH) begin
-        foreach (str_ready[s]) if (str_ready[s] !== 1'b0) fail($sformatf("str%0d_ready high in reset", s));
-        if (q_req_ready !== 1'b0) fail("q_req_ready high in reset");
-        foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid high in reset", p));
-        if (q_rsp_valid !== 1'b0) fail("q_rsp_valid high in reset");
-      end
       foreach (ready_seen[i]) ready_seen[i] = 1'b0;
       cycle++;
       return;
@@ -496,6 +495,61 @@ module bochnia_rid_tb;
     #(period_ns * length);
     rst_n = 1'b1;
   endtask
+
+  // closed ports in reset
+
+  int reset_edge;
+  longint reset_edges;
+  longint open_edges;
+  bit [3:0] open_before;
+  bit [3:0] open_at_fall;
+
+  // stream ready, request ready, line valid and response valid, each where any of its ports is high
+  function automatic bit [3:0] open_ports();
+    bit [3:0] open;
+    open = '0;
+    foreach (str_ready[s]) if (str_ready[s] === 1'b1) open[0] = 1'b1;
+    open[1] = (q_req_ready === 1'b1);
+    foreach (wp_valid[p]) if (wp_valid[p] === 1'b1) open[2] = 1'b1;
+    open[3] = (q_rsp_valid === 1'b1);
+    return open;
+  endfunction
+
+  function automatic string port_kinds(bit [3:0] kinds);
+    string names[4] = '{"stream ready", "request ready", "line valid", "response valid"};
+    string text;
+    text = "";
+    foreach (names[k])
+      if (kinds[k]) text = (text == "") ? names[k] : {text, ", ", names[k]};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic check_closed(string when, longint at);
+    foreach (str_ready[s]) if (str_ready[s] !== 1'b0) fail($sformatf("str%0d_ready %b %s", s, str_ready[s], when), at);
+    if (q_req_ready !== 1'b0) fail($sformatf("q_req_ready %b %s", q_req_ready, when), at);
+    foreach (wp_valid[p]) if (wp_valid[p] !== 1'b0) fail($sformatf("wp%0d_valid %b %s", p, wp_valid[p], when), at);
+    if (q_rsp_valid !== 1'b0) fail($sformatf("q_rsp_valid %b %s", q_rsp_valid, when), at);
+  endtask
+
+  // every rising clk edge that samples rst_n low in func mode must find the ports closed, except while the flops
+  // hold scan data (before checks_from)
+  // in two states the reset synchronizer may start low, so the registers that it clears see no falling edge and keep
+  // their start values up to the first clk edge: the power-up reset is judged here from its second edge, and from
+  // its first in the four-state testbench
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edge++;
+      if (reset_edge == 1) open_at_fall |= open_before;
+      if (test_mode === 1'b0 && cycle >= 1 && cycle >= checks_from) begin
+        reset_edges++;
+        if (open_ports() != '0) open_edges++;
+        check_closed($sformatf("at rising edge %0d with rst_n low", reset_edge), cycle);
+      end
+    end else begin
+      reset_edge = 0;
+    end
+    open_before = open_ports();
+  end
 
   // shift and scan port checks
 
@@ -927,6 +981,104 @@ module bochnia_rid_tb;
         wait_cycles(1);
       end
     end
+    settle();
+    for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 3, 0);
+    settle();
+    for (int i = 0; i < 30; i++) push_random_query();
+    wait_queries();
+  endtask
+
+  // resets under traffic on every port, with rst_n falling at set phases of clk and once while clk is stopped
+
+  task automatic keep_busy(bit queries = 1'b1);
+    for (int s = 0; s < STREAMS; s++)
+      if (stream_q[s].words.size() < 3)
+        push_job(s, 4'd1, ($urandom % 3) == 0, $urandom_range(6, 1), 3, $urandom % 2);
+    if (queries && query_q.size() < 2) push_random_query();
+    wait_cycles(1);
+  endtask
+
+  // one write port and the response port keep what they offer until every kind of port is open, so that
+  // the reset that follows has a line, a response and both readies to close
+  // one port alone is held, to avoid stopping every stream, and the response only with at most two owed,
+  // to avoid filling the response buffer and closing q_req_ready
+  task automatic wait_open(int cycles);
+    int held;
+    repeat (cycles) keep_busy();
+    held = -1;
+    rsp_mode = 0;
+    for (int i = 0; i < 300; i++) begin
+      if (open_ports() == 4'b1111 && held >= 0 && wp_valid[held] === 1'b1 && rsp_mode == 2) break;
+      foreach (wp_valid[p])
+        if (held < 0 && wp_valid[p] === 1'b1) begin
+          held = p;
+          wp_mode[p] = 2;
+        end
+      if (q_rsp_valid === 1'b1 && owed.size() <= 2) rsp_mode = 2;
+      keep_busy(rsp_mode != 2 && owed.size() < 2);
+    end
+  endtask
+
+  bit [3:0] stopped_open;
+
+  task automatic stopped_reset(int length);
+    clear_traffic();
+    wait_cycles(1);
+    clk_on = 1'b0;
+    #(4.0 * period_ns);
+
+    // the edge whose step ran last comes first after the restart
+    rst_n = 1'b0;
+    clear_books(cycle);
+    reset_fall = cycle;
+    reset_rise = cycle + length;
+    resets++;
+    #(2.0 * period_ns);
+    stopped_open = open_ports();
+    check_closed("with rst_n low and clk stopped", cycle);
+    clk_on = 1'b1;
+    repeat (length) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_portreset();
+    real phases[6] = '{0.01, 0.25, 0.47, 0.53, 0.75, 0.99};
+    bit [3:0] opened;
+    opened = '0;
+    set_ports(1);
+    wp_stall_pct = 30;
+    rsp_mode = 1;
+    rsp_stall_pct = 40;
+    for (int r = 0; r <= $size(phases); r++) begin
+      longint edges_from;
+      longint open_from;
+      wait_open($urandom_range(300, 150));
+      open_at_fall = '0;
+      edges_from = reset_edges;
+      open_from = open_edges;
+      if (r < $size(phases)) begin
+        reset_phase = phases[r];
+        top_reset(RESET_CYCLES + $urandom % 3);
+        reset_phase = -1.0;
+      end else begin
+        stopped_reset(RESET_CYCLES);
+      end
+      set_ports(1);
+      rsp_mode = 1;
+      while (cycle < reset_rise + 40) keep_busy();
+      $display("reset %0d, %s: open before it %s, open at %0d of %0d edges with rst_n low", r,
+               (r < $size(phases)) ? $sformatf("rst_n falling %0.2f of a period after a rising edge", phases[r])
+                                   : $sformatf("rst_n falling while clk is stopped (open then %s)",
+                                               port_kinds(stopped_open)),
+               port_kinds(open_at_fall), open_edges - open_from, reset_edges - edges_from);
+      opened |= open_at_fall;
+    end
+    $display("portreset: %0d rising edges checked with rst_n low, %0d with a port open", reset_edges, open_edges);
+    if (opened != 4'b1111) fail($sformatf("no reset found these ports open before it: %s", port_kinds(~opened)));
+
+    set_ports(0);
+    rsp_mode = 0;
     settle();
     for (int s = 0; s < STREAMS; s++) push_job(s, 4'd1, 1'b1, 3, 0);
     settle();
@@ -1457,6 +1609,12 @@ module bochnia_rid_tb;
     rsp_hold = 1'b0;
     answered = 0;
     reset_req = 0;
+    reset_phase = -1.0;
+    reset_edge = 0;
+    reset_edges = 0;
+    open_edges = 0;
+    open_before = '0;
+    open_at_fall = '0;
     resets = 0;
     owed_max = 0;
     request_blocked = 0;
@@ -1494,6 +1652,7 @@ module bochnia_rid_tb;
       "sparse": run_sparse();
       "query": run_query();
       "reset": run_reset();
+      "portreset": run_portreset();
       "modes": run_modes();
       "random": run_random();
       "portdown": run_portdown();

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/bench
+out=${BENCH_OUT:-$root/build/bench}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 period=0.714
 mkdir -p "$out"
@@ -84,7 +84,7 @@ fi
 
 bench_seconds=0
 if build top bochnia_rid_tb tb/bochnia_rid_tb.sv; then
-  for test in workload sparse query reset modes; do
+  for test in workload sparse query reset portreset modes; do
     run top bochnia_rid_tb "+test=$test"
   done
   run top bochnia_rid_tb +test=random +seed=1

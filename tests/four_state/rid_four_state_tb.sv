@@ -21,6 +21,8 @@ module rid_four_state_tb;
   bit checking;
   int unknowns;
   int samples;
+  int reset_edges;
+  int reset_faults;
 
   // slice
 
@@ -168,6 +170,20 @@ module rid_four_state_tb;
     end
   end
 
+  // the top's ports are closed at every rising edge that samples rst_n low, from the first edge on power-up
+  // rst_n goes from unknown to 0 at time 0, which the asynchronous clears take as a falling edge
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_edges++;
+      if (t_str_ready !== '0 || t_q_req_ready !== 1'b0 || t_wp_valid !== '0 || t_q_rsp_valid !== 1'b0) begin
+        reset_faults++;
+        $error("rising edge %0d with rst_n low: str_ready %b q_req_ready %b wp_valid %b q_rsp_valid %b", reset_edges,
+               t_str_ready, t_q_req_ready, t_wp_valid, t_q_rsp_valid);
+      end
+    end
+  end
+
   // a directory job and a dense job, then queries of every kind
 
   task automatic send(logic [511:0] word);
@@ -194,12 +210,13 @@ module rid_four_state_tb;
     top_q_valid <= 1'b0;
   endtask
 
+  // the top is offered a word on every stream and a request while the registers are still unknown
   initial begin
     rst_n = 1'b0;
     str_data = '0;
     str_valid = 1'b0;
-    top_valid = '0;
-    top_q_valid = 1'b0;
+    top_valid = '1;
+    top_q_valid = 1'b1;
     dr_ready = 1'b1;
     wp_ready = 1'b1;
     q_valid = 1'b0;
@@ -210,9 +227,15 @@ module rid_four_state_tb;
     checking = 1'b0;
     unknowns = 0;
     samples = 0;
+    reset_edges = 0;
+    reset_faults = 0;
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
+    top_valid <= '0;
+    top_q_valid <= 1'b0;
     @(posedge clk);
+    $display("four-state: %0d rising edges with rst_n low, %0d with a top port open", reset_edges, reset_faults);
+    if (reset_edges != 20) $error("%0d rising edges with rst_n low checked, 20 expected", reset_edges);
     checking = 1'b1;
     repeat (20) @(posedge clk);
 
