@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/four_state
+out=${FOUR_STATE_OUT:-$root/build/four_state}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 seed=${1:-1}
 mkdir -p "$out"

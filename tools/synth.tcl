@@ -15,8 +15,9 @@ foreach lef [dict get $options -lefs] {
 }
 
 # cells that the layout steps cannot take
-# DFFHQx4 and the flops with asynchronous or falling-edge clocking have no SDFH scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4* DFFLQ* DFFASRHQN*}
+# DFFHQx4 and the falling-edge flops have no SDFH scan twin
+# the asynchronous-clear flop is kept for the reset synchronizer and the port handshakes, which stay off the chains
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4* DFFLQ*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # registers stay as written, so that the netlist pairs with the RTL register by register
