@@ -75,10 +75,14 @@ set_output_delay {*}$scan_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports {scan_out[*]}]
 
 # reset
-# rst_n is asynchronous and enters only through two-stage synchronizers on clk, so its paths get a one-cycle bound and no hold check
+# rst_n is asynchronous and enters only through two-stage synchronizers on clk, at the data pin of the stagger generator's
+# and at the clear pins of the core's, so its paths, the recovery checks at those clears among them, get a one-cycle
+# bound and no hold or removal check
 set_input_delay 0 [get_ports rst_n]
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# the reset pipeline clears from the synchronizer's output and the port handshake registers from the pipeline, and every
+# release comes from a clk edge, so their recovery and removal checks are timed on clk like register paths
 
 # stagger synchronizer
 # scan_clk is sampled as data by the stagger synchronizer on clk, and half a clk cycle from the pin keeps the group pulses inside the 1.4 to 7.6 ns window after each scan_clk edge

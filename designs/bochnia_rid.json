@@ -4,6 +4,7 @@
   "rtl/cells/rid_clk_gate.sv",
   "rtl/cells/rid_clk_inv.sv",
   "rtl/cells/rid_clk_mux.sv",
+  "rtl/cells/rid_rst_sync.sv",
   "rtl/cells/rid_sync2.sv",
   "rtl/mem/rid_bank.sv",
   "rtl/mem/rid_dir_ram.sv",

@@ -576,11 +576,27 @@ dict for {inst chain} $scan_flops {
     }
 }
 set stray {}
+# the kit has no scan flop with an asynchronous clear, so the reset tree and the port handshakes stay off the chains
+set cleared 0
 foreach inst $plain_flops {
     set name [$inst getName]
     if {$level eq "top" && ([string match u_stagger.* $name] || [string match u_scan_ports.* $name])} continue
+    set clear [$inst findITerm RESETN]
+    set driver ""
+    if {$clear ne "NULL" && [$clear getNet] ne "NULL"} {
+        foreach other [[$clear getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+        }
+        if {[llength [[$clear getNet] getBTerms]]} { set driver port }
+    }
+    if {$driver ne "" && ![string match TIE* $driver]} {
+        incr cleared
+        continue
+    }
     lappend stray $name
 }
+puts "scan: $cleared flops with an asynchronous clear stay off the chains"
+
 if {[llength $stray]} {
     lappend problems "[llength $stray] flops without scan, such as [lindex $stray 0]"
 }

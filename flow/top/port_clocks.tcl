@@ -1,7 +1,8 @@
 # registers on the port paths of the data interfaces, by a walk through the logic from the ports
 proc port_registers {} {
     set block [ord::get_db_block]
-    set sequential {^(SDFH|DFFH|DLL)}
+    # the asynchronous-clear flops of the port handshakes end the walk as the others do
+    set sequential {^(SDFH|DFFH|DFFASRH|DLL)}
     set registers [dict create]
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -64,7 +65,7 @@ proc mean_register_arrival {} {
     set total 0.0
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] || [regexp {^u_(scan_ports|stagger)\.} [$inst getName]]} continue
+        if {![regexp {^(SDFH|DFFH|DFFASRH)} [[$inst getMaster] getName]] || [regexp {^u_(scan_ports|stagger)\.} [$inst getName]]} continue
         set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
         if {$arrival eq ""} continue
         set total [expr {$total + $arrival}]

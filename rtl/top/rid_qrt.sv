@@ -81,7 +81,8 @@ module rid_qrt (
   // ready only while the owed responses and one more request fit the buffer
   assign owed_next = owed + {3'd0, req_valid} - {3'd0, delivered};
 
-  always_ff @(posedge clk) begin
+  // the pin registers clear asynchronously, so that the port is closed at the first clk edge of a reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owed <= '0;
       q_req_ready <= 1'b0;
@@ -250,7 +251,7 @@ module rid_qrt (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q_rsp_valid <= 1'b0;
     end else if (rsp_pop) begin

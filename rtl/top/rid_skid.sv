@@ -42,7 +42,8 @@ module rid_skid #(
   assign out_data = main_store ^ MAIN_FLIP;
 
   // control
-  always_ff @(posedge clk) begin
+  // cleared asynchronously, so that in_ready is low at the first clk edge of a reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
       out_valid <= 1'b0;

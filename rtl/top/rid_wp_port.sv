@@ -45,7 +45,8 @@ module rid_wp_port (
   end
 
   // head_valid copies wp_valid for the internal loads, so the pin register drives the pin alone
-  always_ff @(posedge clk) begin
+  // cleared asynchronously, so that no line is offered at the first clk edge of a reset
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wp_valid <= 1'b0;
       head_valid <= 1'b0;
