@@ -1,4 +1,4 @@
-set options [dict merge {-blackbox {} -parameters {} -lefs {} -report {} -threads 4 -sdc_dir /opt/signoff} $argv]
+set options [dict merge {-blackbox {} -parameters {} -lefs {} -report {} -threads 4 -sdc_dir /opt/signoff -async_clear {}} $argv]
 foreach key {-top -files -sdc -libs -netlist} {
     if {![dict exists $options $key]} { error "synth.tcl: $key is missing" }
 }
@@ -15,9 +15,14 @@ foreach lef [dict get $options -lefs] {
 }
 
 # cells that the layout steps cannot take
-# DFFHQx4 and the falling-edge flops have no SDFH scan twin
-# the asynchronous-clear flop is kept for the reset synchronizer and the port handshakes, which stay off the chains
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4* DFFLQ*}
+# DFFHQx4 and the flops with asynchronous or falling-edge clocking have no SDFH scan twin
+# a level whose RTL clears registers asynchronously (-async_clear) gets the kit's one such flop, and those registers
+# stay off the chains; the others keep it out, because the list alone changes how a level maps
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DHL* DFFHQx4* DFFLQ*}
+if {[dict get $options -async_clear] eq ""} {
+    lappend dont_use DFFASRHQN*
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # registers stay as written, so that the netlist pairs with the RTL register by register
