@@ -104,7 +104,7 @@ shares-top:
 
 eq-top:
 	$(call check_inputs,$(CHECK_TOP_DIR)/synth.files $(CHECK_TOP_DIR)/synth.v $(CHECK_TOP_DIR)/place.odb $(TOP_SLICE_LIB))
-	@$(call equivalence_stages,bochnia_rid,$(CHECK_TOP_DIR)/synth.files,$(TOP_FLOW_SDC),$(TOP_SYNTH_LIBS),rid_slice,,$(EQ_TOP_DIR))
+	@$(call equivalence_stages,bochnia_rid,$(CHECK_TOP_DIR)/synth.files,$(TOP_FLOW_SDC),$(TOP_SYNTH_LIBS),rid_slice,,$(EQ_TOP_DIR),1)
 	@cmp -s $(EQ_TOP_DIR)/synth.v $(CHECK_TOP_DIR)/synth.v \
 		|| echo "note: $(CHECK_TOP_DIR)/synth.v differs from a fresh synthesis, so the stages guide its proof less"
 	@$(call equivalence,$(EQ_TOP_DIR)/synth,bochnia_rid,$(CHECK_TOP_DIR)/synth.files,$(CHECK_TOP_DIR)/synth.v,$(EQ_TOP_DIR)/stages,$(EQ_TOP_LIBS),clk scan_clk,,rid_slice,no,3600)

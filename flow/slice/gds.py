@@ -47,5 +47,9 @@ if missing:
     print("gds: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out)
+# no timestamps, so that the same layout gives the same file and the top's levels check can match the slice's GDS
+# across rebuilds
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds: wrote %s with %d cells" % (out, layout.cells()))

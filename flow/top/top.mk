@@ -30,16 +30,18 @@ TOP_LAYOUT_ENV = DESIGN=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF)
 
 synth-top: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.stamp: FORCE
+# the slice's floorplan also writes an early abstract in the views' place, so the top asks for the final views
+# first, to avoid a top stage stamped with the early one
+$(TOP_DIR)/synth.stamp: $(TOP_SLICE_LIB) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_LIB) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_LIBS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/synth.files
-	$(call synthesize,$(TOP),$(TOP_DIR)/synth.files,$(TOP_FLOW_SDC),$(TOP_SYNTH_LIBS),rid_slice,,$@,$(TOP_DIR)/synth.rpt)
+	$(call synthesize,$(TOP),$(TOP_DIR)/synth.files,$(TOP_FLOW_SDC),$(TOP_SYNTH_LIBS),rid_slice,,$@,$(TOP_DIR)/synth.rpt,1)
 
 floorplan-top: $(TOP_DIR)/floorplan.odb
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v FORCE
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(TOP_SLICE_LEF) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_FLOW_SCRIPTS) $(addprefix flow/top/,floorplan.tcl pin_order.tcl pdn.tcl) tools/tools.mk,$(TOP_LAYOUT_SETTINGS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
