@@ -96,6 +96,18 @@ switch $::env(MUTATION) {
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $clock
     }
+    clear_tied {
+        foreach inst [$block getInsts] {
+            if {[string match DFFASRHQN* [[$inst getMaster] getName]]} break
+        }
+        set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] clear_tie]
+        $tie setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+        $tie setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clear_tie_net]
+        [$tie findITerm H] connect $net
+        [$inst findITerm RESETN] disconnect
+        [$inst findITerm RESETN] connect $net
+    }
     supply_open {
         foreach inst [$block getInsts] {
             if {[string match INV* [[$inst getMaster] getName]]} {

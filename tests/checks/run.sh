@@ -89,6 +89,9 @@ expect wide_channel 'FAIL top channel_widths: .*14\.' targets top $work/wide_cha
 mutate raw_clock $top/place.odb $work/raw_clock.odb
 expect raw_clock 'FAIL top scan_chains: .*outside group 0' targets top $work/raw_clock.odb place
 
+mutate clear_tied $top/place.odb $work/clear_tied.odb
+expect clear_tied 'FAIL top scan_chains: .*1 flops without scan' targets top $work/clear_tied.odb place
+
 # routing layers in a copy of the flow scripts
 mkdir -p "$work/tree"
 cp -r flow "$work/tree/"
