@@ -334,8 +334,10 @@ and carry no state between shifts.
 While the logic behind a port is in reset, that port takes nothing:
 ``strN_ready`` is low until slice ``N`` and its input pipeline are out of
 reset, and ``q_req_ready`` is low until every slice is. ``wpN_valid`` and
-``q_rsp_valid`` are low during reset. After ``rst_n`` rises, every port is
-ready to take a transfer within 12 cycles.
+``q_rsp_valid`` are low during reset. Each of these outputs is low at every
+rising edge of ``clk`` that samples ``rst_n`` low, from the first one, and
+also while ``clk`` is stopped once ``rst_n`` has fallen. After ``rst_n``
+rises, every port is ready to take a transfer within 12 cycles.
 
 Test modes
 ----------

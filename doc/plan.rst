@@ -297,12 +297,20 @@ one group mux. Functional clock gates are ``ICGx1`` with the test enable on
 Reset
 -----
 
-``rst_n`` is asynchronous at the top. It is synchronized to ``clk`` and
-pipelined as a synchronous reset to each slice, one stage for the front row
-and two for the back row. The top logic in front of slice ``N`` leaves reset
-with the last stage of slice ``N``'s reset pipeline, and ``q_req_ready``
-stays low until every slice is out of reset, so no port takes a transfer
-while the logic behind it is in reset (DR-5). The minimum reset length of 12
+``rst_n`` is asynchronous at the top. The core's synchronizer clears at
+once when ``rst_n`` falls and releases two ``clk`` edges after it rises. Its
+output is pipelined to each slice, one stage for the front row and two for
+the back row, and each stage clears from the flop that feeds it, so every
+reset net falls at once while its release moves one edge a stage. The top
+logic in front of slice ``N`` leaves reset with the last stage of slice
+``N``'s reset pipeline, and ``q_req_ready`` stays low until every slice is
+out of reset, so no port takes a transfer while the logic behind it is in
+reset (DR-5). The handshake registers at the ports (the skid stages'
+control, the write ports' valid registers, ``q_req_ready`` and
+``q_rsp_valid``) clear asynchronously from their reset nets, so every port
+is closed from the first edge that samples ``rst_n`` low. The kit has no
+scan flop with an asynchronous clear, so these 103 flops stay off the
+chains, and their recovery and removal checks are timed on ``clk``. The minimum reset length of 12
 cycles is the synchronizer's two cycles, the deepest pipeline of two and the
 slice's own four, with margin.
 
