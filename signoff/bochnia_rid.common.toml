@@ -62,9 +62,15 @@ reason = "rst_n is asynchronous at the top and is synchronized to clk for the co
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_rst_ctrl.u_sync.meta", "u_stagger.u_rst_sync.meta"]
+to = ["u_rst_ctrl.u_sync.meta", "u_rst_ctrl.u_sync.q", "u_stagger.u_rst_sync.meta"]
 modes = ["capture", "shift"]
 reason = "in the test modes the core's synchronizer runs on the group clock, and resets are applied with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_rst_ctrl.u_sync.q"]
+reason = "rst_n also clears the core synchronizer's second stage, so that every reset net falls at once; that clear is released while the stage's data, the first stage, is still low, so it cannot go metastable, and its rise follows the first stage one clk edge later (the portreset run tests both edges)"
 
 [[crossing]]
 scheme = "other"
