@@ -1,13 +1,13 @@
 name,figure,value
-bochnia_rid,hold_slack_ns,-0.009593
-bochnia_rid,ir_drop_mv,10.286
-bochnia_rid,ir_drop_pct,1.4694
+bochnia_rid,hold_slack_ns,-0.011097
+bochnia_rid,ir_drop_mv,10.275
+bochnia_rid,ir_drop_pct,1.46786
 bochnia_rid,period_ns,0.714
-bochnia_rid,power_mw,831.886
-bochnia_rid,setup_slack_ns,-0.05245
-bochnia_rid-shift,ir_drop_mv,1.607
-bochnia_rid-shift,ir_drop_pct,0.2296
-bochnia_rid-shift,power_mw,92.552
+bochnia_rid,power_mw,831.613
+bochnia_rid,setup_slack_ns,-0.118021
+bochnia_rid-shift,ir_drop_mv,1.419
+bochnia_rid-shift,ir_drop_pct,0.202714
+bochnia_rid-shift,power_mw,90.8225
 rid_slice,bench_cycles,4221
 rid_slice,bench_lane_fill_pct,99.92
 rid_slice,bench_rank_latency_cycles,5
@@ -25,5 +25,5 @@ rid_slice,synth_cells,58329
 rid_slice,timed_endpoints,101415
 rid_slice,wire_length_um,537846
 rid_slice-shift,ir_drop_mv,0.184
-rid_slice-shift,ir_drop_pct,0.0263
+rid_slice-shift,ir_drop_pct,0.0262857
 rid_slice-shift,power_mw,11.3363
