@@ -139,6 +139,8 @@ command ran in parts on G12, each with its own output folder:
                                                        windows (131 minutes)
    grid, macros                                 4      pass
    power and ir, shift configuration            2      pass: 90.8 mW, IR 0.203%
+   lvs, alone                                   4      pass, 7 of 7 items (24 minutes, one
+                                                       process of up to 27 GB)
    ============================================ ====== ==========================================
 
 The crossings check found ``rst_n`` reaching ``u_rst_ctrl.u_sync.q`` at its
@@ -218,10 +220,28 @@ parasitics) passed sdc (30 items), constrained (26) and exceptions (3) in
 the placed design the SDC audit finishes, where on routed G7 it took 1.9
 to 4.1 s a port search (run 021).
 
+LVS had never been judged at the top; run alone on G12, it passes (the
+GDS's metal and vias traced to the cells' pins, the slices traced to their
+pins and not checked inside).
+
 Not run
 -------
 
-The top's routing, LVS, clocks, sdc, constrained and exceptions checks on
-the routed layout were started last, each on its own, and are reported in
-the README where they finished. No layout change was tried for the setup
-miss in this run.
+The clocks, sdc, constrained and exceptions checks on the routed layout
+were started again (the command is still 1.6d): the run spends its first
+hour on nine timing sessions, two at a time, before the SDC audits, which
+run 021 measured at six to ten hours a mode. It was stopped after 22
+minutes, with two sessions done, because the LVS run beside it had grown
+to 27 GB. The routing check was then run alone and stopped after 32
+minutes, in its second pass over the die's strips. Its first pass, over
+14 strips, had reported 730 markers::
+
+   364 Lef58EolKeepOut   112 Metal Spacing   100 Min Width
+    86 Corner Spacing     68 Lef58SpacingEndOfLine
+   (M1 52, M2 75, M3 172, M4 130, M5 245, M6 50, M7 6)
+
+for example minimum width on M5 at (233.712, 18.996) to (233.736, 19.009)
+um, while the flow's own router check on the same final database (the
+final stage) reports none. The check reads the nets back from a DEF that
+it writes; why the two disagree is not found. No layout change was tried
+for the setup miss in this run.
