@@ -42,7 +42,7 @@ case_of() {
   fi
 }
 
-for name in within setup setup_mode unconstrained unconstrained_name overflow supply drc; do
+for name in within setup setup_mode unconstrained unconstrained_name overflow supply drc g12; do
   folder $name
 done
 
@@ -88,6 +88,11 @@ case_of drc drc $work/drc.pending 1 \
   "FAIL top_route_drc: 2 violations, beyond the listed [1 violation]: 2 violations against at most 1"
 case_of stale_row within $work/drc.pending 1 \
   "FAIL top_route_drc: passes, but signoff/pending still lists it"
+
+# layout G12's route-stage timing (run 022), with the other figures of the within-bound folder, against the
+# project's own rows: their bounds must not let that layout's setup miss through again
+case_of g12 g12 signoff/pending 1 \
+  "FAIL top_route_setup: func -188.6 ps, beyond the listed"
 
 # the project's own rows, which a gate run at any stage may read
 for level in slice top; do
