@@ -38,4 +38,5 @@ area leaves out fillers and SRAMs.
    020-top-grid-vias-and-density    2026-12-27 c864407                                    top   capture ECO, sign-off      -62.5  -48.8k -11.0         2,925    0     31,385
    021-top-v7-pads-and-audit-pace   2026-12-27 36faca4                                    top   final stage, sign-off      -62.5  -48.8k -11.0         2,925    0     31,385
    022-top-async-reset-layout-g12   2026-12-28 4b917b9                                    top   final stage, sign-off      -118.9 -139k  -4.5          954      0     30,841
+   023-top-ready-paths-layout-g14   2026-12-28 fb63eab                                    top   final stage, sign-off      -64.6  -89.0k -5.2          933      0     30,621
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========

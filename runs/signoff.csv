@@ -1,13 +1,13 @@
 name,figure,value
-bochnia_rid,hold_slack_ns,-0.011097
+bochnia_rid,hold_slack_ns,-0.01225
 bochnia_rid,ir_drop_mv,10.275
 bochnia_rid,ir_drop_pct,1.46786
 bochnia_rid,period_ns,0.714
-bochnia_rid,power_mw,831.613
-bochnia_rid,setup_slack_ns,-0.118021
-bochnia_rid-shift,ir_drop_mv,1.419
-bochnia_rid-shift,ir_drop_pct,0.202714
-bochnia_rid-shift,power_mw,90.8225
+bochnia_rid,power_mw,831.752
+bochnia_rid,setup_slack_ns,-0.062016
+bochnia_rid-shift,ir_drop_mv,1.417
+bochnia_rid-shift,ir_drop_pct,0.202429
+bochnia_rid-shift,power_mw,90.84
 rid_slice,bench_cycles,4221
 rid_slice,bench_lane_fill_pct,99.92
 rid_slice,bench_rank_latency_cycles,5
