@@ -300,7 +300,11 @@ Not run
 -------
 
 - The sign-off command's sdc check (a ``tool:`` row) was tried again on
-  G14, alone, after LVS; its result is added below when it ends. Clocks,
-  constrained and exceptions rest on the same audit and were not run.
-  Own checks stand in for all four, and pass on G14 (above).
+  G14, alone, after LVS (``--only sdc``, one job). Its nine timing
+  sessions, one at a time, took 72 minutes (18:38 to 19:50); its audit in
+  func mode at SS had then searched from 437 of the 5,543 ports in 17
+  minutes, 2.2 s a port as on G7 (run 021), when it was stopped: at that
+  pace the audits of the three modes would take about twenty hours. The
+  clocks, constrained and exceptions checks rest on the same audit and were
+  not run. Own checks stand in for all four, and pass on G14 (above).
 - The routing check was not run; its row stays as run 022 left it.
