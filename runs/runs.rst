@@ -39,4 +39,5 @@ area leaves out fillers and SRAMs.
    021-top-v7-pads-and-audit-pace   2026-12-27 36faca4                                    top   final stage, sign-off      -62.5  -48.8k -11.0         2,925    0     31,385
    022-top-async-reset-layout-g12   2026-12-28 4b917b9                                    top   final stage, sign-off      -118.9 -139k  -4.5          954      0     30,841
    023-top-ready-paths-layout-g14   2026-12-28 fb63eab                                    top   final stage, sign-off      -64.6  -89.0k -5.2          933      0     30,621
+   024-top-rebuild-and-port-windows 2026-12-29 6c25095 (G14 rebuilt); trials not kept     top   rebuild, sign-off, trials  -64.6  -89.0k -5.2          933      0     30,621
    ================================ ========== ========================================== ===== ========================== ====== ====== ============= ======== ===== ========
