@@ -1,5 +1,5 @@
 Top: G14 rebuilt on a new machine, what narrows the port windows, and trials that were not kept
-==============================================================================================
+===============================================================================================
 
 This run rebuilt both levels from the committed files on a replaced
 machine, ran the sign-off command on both again, measured what sets the
@@ -43,15 +43,45 @@ The top ran in parts on the rebuilt G14, each with its own output folder:
    coverage, rtl, equiv, placement, gatesim,           coverage 99.61% of lines and 99.50% of
    mutants, crossings, goals, levels                   branches, mutants 29 of 30 and 19 of 20 in
                                                        control logic, as in run 023
-   corners, parasitics, slack, electrical,      2      power passes; the others had not finished
-   power, ir                                           when this record was written
-   drc                                          6      had not finished when this record was
-                                                       written
+   corners, parasitics, slack, electrical,      2      corners, parasitics, power and IR pass;
+   power, ir                                           slack and electrical open, with run 023's
+                                                       figures to the last digit (below); 103
+                                                       minutes
+   drc                                          6      pass: no judged marker on 420 of 2,100
+                                                       windows (109 minutes)
    grid, macros                                 3      pass
    lvs                                          4      stopped at 10 GB beside the DRC and timing
-                                                       runs, to keep the machine's memory; to run
-                                                       alone after them
+                                                       runs, to keep the machine's memory, and run
+                                                       again after them: pass, 7 of 7 items (23
+                                                       minutes)
+   power and ir, shift configuration            2      power passes (18 minutes); IR had not
+                                                       finished when this record was written
    ============================================ ====== ==========================================
+
+The timing run's report (``--only
+corners,parasitics,slack,electrical,power,ir``), abridged: each line ends
+after its count of ends, the TT lines' repeated end names are shortened to
+"same end", and the slew lines of TT, FF and the other modes and the list
+of checks not run are left out::
+
+   fail setup/func/SS: -0.062016 ns (at least 0), wp0_ready to
+     u_drain.u_switch.g_port[0].u_port.entry0[389]$_DFFE_PP_/D; 3159 of 85030 endpoints miss
+   fail hold/func/SS: -0.001506 ns (at least 0), wp2_ready to
+     u_drain.u_switch.g_port[2].u_port.entry0[486]$_DFFE_PP_/D; 1 of 84986 endpoints miss
+   fail hold/func/TT: -0.002614 ns (at least 0), same end; 1 of 84986 endpoints miss
+   fail hold/func/FF: -0.004513 ns (at least 0), str2_data[260] to
+     u_inpipe2.g_stage[0].u_skid.spare_store[260]$_DFF_P_/D; 602 of 84986 endpoints miss
+   fail hold/capture/SS: -0.01225 ns (at least 0), wp2_ready to
+     u_drain.u_switch.g_port[2].u_port.entry0[486]$_DFFE_PP_/D; 90 of 85028 endpoints miss
+   fail hold/capture/TT: -0.009998 ns (at least 0), same end; 128 of 85028 endpoints miss
+   fail hold/capture/FF: -0.009541 ns (at least 0), str2_data[260] to
+     u_inpipe2.g_stage[0].u_skid.spare_store[260]$_DFF_P_/D; 2613 of 85028 endpoints miss
+   fail slew/func/SS: 23 pins over; worst _170431_/B2 0.4443 ns (at most 0.32)
+   figures: power_mw=831.75 period_ns=0.714 setup_slack_ns=-0.062016 hold_slack_ns=-0.01225
+   SIGNOFF PARTIAL bochnia_rid (not signed off): 4 passed; open: slack, electrical
+
+Every figure equals run 023's, so the rebuild from the committed files on
+another machine gives the same layout and the same sign-off.
 
 What sets the port windows
 --------------------------
@@ -127,19 +157,21 @@ ECO (func mode: setup at SS, hold the worst of SS and FF).
          super-low-threshold cells in place (routed ECO)
    4     3, and a hold repair of the ready inputs' nets    -109.6 -2.6   +4.8    n/r
          with a 5 ps margin that may break setup
-   5     3, and HB1 cells at the data pins of ready ends   stopped: -91.3 ps before routing
-         under 5 ps of hold
+   5     3, and HB1 cells at the data pins of ready ends   n/r    n/r    n/r     n/r
+         under 5 ps of hold; stopped at -91.3 ps of
+         setup before routing
    6     3, and BUFx2 cells at the data pins of ready ends -73.9  -2.5   +4.9    -0.7
          that miss hold
    7     6, with the ends' own cells a threshold slower    -74.2  -2.3   +5.1    -0.4
          first (168 steps, 64 buffers)
-   8     7, and a setup repair held to the cones' cells    as 7: the repair changed no cell
+   8     7, and a setup repair held to the cones' cells;   as 7   as 7   as 7    as 7
+         it changed no cell
    9     7, and the cones' drivers of 12 loads or more on  -73.2  -1.7   +5.4    -0.6
          paths that miss setup two sizes up (29 drivers)
    ===== ================================================= ====== ====== ======= ======
 
-(n/r: the report was not kept; trial 3's and 4's figures come from the
-probe's sessions.)
+(n/r: no report kept; trial 3's and 4's figures come from the probe's
+sessions, and trial 5 was stopped in its routed ECO.)
 
 What the trials showed:
 
@@ -191,9 +223,13 @@ Not run
   (``tool:`` rows) were not tried again: the layout, the command (1.6d) and
   the machine's size are those of run 023, whose try measured about twenty
   hours for the three audits. The routing check was not run.
-- Of the own checks, ``make check-top``, ``gate-top`` (4 passed, 5
-  pending), ``eq-top`` (both netlists equal to the RTL), ``shift-top``
-  (42 chains), ``shares-top`` (SLVT 7.50%, hold buffers 5.01%) and
-  ``stagger`` passed on the rebuilt G14, as in run 023. Those that read the
-  sign-off's timing views (port clocks, SDC terms, IR sums, flat timing)
-  wait for its timing run.
+- The own checks ran again on the rebuilt G14, with run 023's results:
+  ``make check-top``, ``gate-top`` (4 passed, 5 pending), ``eq-top`` (both
+  netlists equal to the RTL), ``shift-top`` (42 chains), ``shares-top``
+  (SLVT 7.50%, hold buffers 5.01%), ``stagger``, ``port-clocks`` (33.1,
+  22.4 and 16.7 ps at SS, TT and FF; clock-pin slew 48.0 ps) and
+  ``sdc-terms`` pass; ``ir-sum`` passes the dense configuration (1.611%
+  VDD, 1.826% VSS) and could not judge the shift configuration, whose
+  sign-off IR had not finished; ``flat-timing`` fails as before
+  (setup -138.1 ps, crossing setup -4.9 ps, hold -75.5 ps at SS and -23.4
+  ps at FF, shift hold -4.1 ps at FF at three ends).
