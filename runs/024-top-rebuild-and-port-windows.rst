@@ -54,8 +54,8 @@ The top ran in parts on the rebuilt G14, each with its own output folder:
                                                        runs, to keep the machine's memory, and run
                                                        again after them: pass, 7 of 7 items (23
                                                        minutes)
-   power and ir, shift configuration            2      power passes (18 minutes); IR had not
-                                                       finished when this record was written
+   power and ir, shift configuration            2      pass: 90.84 mW, as in run 023 (20
+                                                       minutes)
    ============================================ ====== ==========================================
 
 The timing run's report (``--only
@@ -229,7 +229,6 @@ Not run
   (SLVT 7.50%, hold buffers 5.01%), ``stagger``, ``port-clocks`` (33.1,
   22.4 and 16.7 ps at SS, TT and FF; clock-pin slew 48.0 ps) and
   ``sdc-terms`` pass; ``ir-sum`` passes the dense configuration (1.611%
-  VDD, 1.826% VSS) and could not judge the shift configuration, whose
-  sign-off IR had not finished; ``flat-timing`` fails as before
+  VDD, 1.826% VSS) and the shift configuration (0.158% and 0.177%); ``flat-timing`` fails as before
   (setup -138.1 ps, crossing setup -4.9 ps, hold -75.5 ps at SS and -23.4
   ps at FF, shift hold -4.1 ps at FF at three ends).
